@@ -108,3 +108,192 @@ starts at 0. Iteration *i* = 0 to ``TRACK_ITERS`` - 1 does the following.
 
 After the last iteration, the result record reports F, τ, V, ``LOCKED`` (lock count 4) and the drift
 τ - 256 ``EXPECTED``. With ``TRACK_ITERS`` = 0 it reports F\ :sub:`0`, τ\ :sub:`0`, V = 0 and ``LOCKED`` = 0.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - contents
+   * - capture
+     - input register, rounding and saturation, packing of four samples per word, slot fill, drop counter,
+       write request register
+   * - capture buffer
+     - ten ``fakeram_256x64`` banks, a request mux per bank, the collision detector, the retry register and the
+       registered ten-way bank mux
+   * - lane feed
+     - fixed read schedule, word buffer, sample alignment, and two derotation paths (main and shadow), each with
+       its own 24-bit NCO phase, sine table and complex rotation
+   * - stall tree
+     - collision decision register, one registered stage of regional copies, the clock-gate enables of the
+       correlator region, the stall counter
+   * - replica store
+     - one ``fakeram7_256x32`` with four 256-tap replicas, on the region's gated clock, the tap address counter
+       and a broadcast of four registered stages
+   * - sample chain
+     - one 16-bit stage per lane shifting one sample per cycle, and a shadow chain that is loaded during a pass
+       and copied in at the pass boundary
+   * - lane (x ``LANES``)
+     - pipelined complex multiply-accumulate of the chain sample with the conjugate tap, 18-bit I and Q
+       accumulators, a segment dump register on the drain chain
+   * - segment combiner
+     - partial rounding, two ping-pong ``fakeram7_256x32`` partial banks, the pipelined DFT, scaling, magnitude
+       square, score read-modify-write over two ping-pong ``fakeram7_256x32`` score banks with a bypass for the
+       last sums of each pass, and the top-four peak search
+   * - tracking
+     - the discriminators, the frequency and timing loops, the drift and the lock detector, with a shared
+       sequential divider
+   * - sequencer
+     - acquisition and tracking schedule, start and result records, stall and back-pressure counts
+   * - register file and port
+     - ``clk_core`` registers and their refusal rules, the ``clk_cfg`` handshake and the crossing
+   * - result link
+     - 16-beat result FIFO and the valid/ready output stage
+
+``LANES`` is the sizing parameter, a multiple of 4 from 12 to 32. A pass correlates ``LANES`` consecutive
+offsets against all 256 taps in 256 cycles. Lane *l* in pass cycle *n* multiplies sample *B* + *l* + *n* by tap
+*n*. The main chain takes 255 samples per pass and the shadow chain ``LANES`` samples of the next pass, which in
+pass-major order come from the next burst, so each derotation path delivers one sample per cycle and passes
+follow each other with no gap. Each lane dumps one 18-bit partial per 32 cycles, and the drain chain delivers
+the dumps of a segment to the combiner in the following 32 cycles, so the partial bank is written once per
+cycle and the DFT reads the other bank at the same rate.
+
+An acquisition of *G* groups and ``BURSTS`` bursts takes a prologue of 256 cycles, *G* x ``BURSTS`` passes of
+256 cycles, and a fixed drain and search latency. At 32 lanes one burst over 2,048 offsets therefore costs
+16,384 cycles per window, and each further burst 16,384 cycles, which are the two throughput goals. Collisions
+add exactly one cycle each, and back-pressure the cycles that it holds.
+
+The freeze
+----------
+
+A capture write always wins its bank. A collision in cycle 0 is registered in the decision register at edge 1,
+copied to the regional registers at edge 2, and the clock gates of the whole correlator region suppress edge 3.
+The region contains the feed schedule counter, every register from the word buffer onward (alignment, both
+derotation paths and both NCO phases), the sample and shadow chains, the replica address counter, the replica
+SRAM and its four broadcast stages, every lane and the drain chain. The replica SRAM is clocked from the gated
+clock, so its output holds the word that broadcast stage 1 has not yet taken. The drain chain carries a valid
+bit, so nothing is delivered twice in the frozen cycle. The capture path, the bank interface, the combiner, the
+tracking unit and the register file never freeze. The collided read is retried in cycle 1 from the retry
+register, and each feed read is presented in the last cycle of its region cycle, so its data always returns
+three region cycles later. The region then resumes in step with itself, one cycle late.
+
+The stall registers form the path group ``stall`` and the broadcast registers the path group ``broadcast``.
+Both are timed with no exception and reported apart at SS and FF.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - access
+   * - ``fakeram_256x64``
+     - 10
+     - capture buffer, 10,240 samples
+     - one read or write per cycle each
+   * - ``fakeram7_256x32``
+     - 1
+     - replica store
+     - read every cycle while running, written from the register port when idle
+   * - ``fakeram7_256x32``
+     - 2
+     - segment partials, ping-pong by pass
+     - one written, the other read
+   * - ``fakeram7_256x32``
+     - 2
+     - accumulated scores, ping-pong by burst
+     - one read, the other written
+
+Four bursts of 2,304 samples fill 2,304 of the 2,560 words and leave 256 words for a capture that runs during
+an acquisition. All fifteen memories are single-port. Their Liberty views are typical only, so every SRAM arc
+carries a 10% derate in both modes, and every figure that rests on these views is an estimate.
+
+Timing budget
+-------------
+
+Stages are budgeted in LVT, because the lanes are about 60% of the cells and share the same critical cones, so
+lanes in SLVT alone would exceed the 32% SLVT limit. At SS and 709 ps an LVT scan flop takes about 100 ps of
+clock-to-output and setup with its derate, the setup uncertainty is 21 ps, local skew 30 ps and the 5% derate on
+data and clock about 45 ps. About 470 ps remain, or 15 LVT gate levels of about 31 ps. The lane
+multiply-accumulate, both derotation paths, the DFT, the magnitude square and the score adder are pipelined to
+that depth. An SRAM read stage has 218 ps of clock-to-output plus its 10% derate, which leaves about 330 ps for
+wire and the bank mux into a register. No multicycle path is used. The base flavours are LVT and RVT, and SLVT
+is placed only where repair needs it.
+
+Port budgets count from the mean clock arrival at the registers, so clock insertion delay cancels on port paths.
+What remains is the port registers' skew against the mean, which sign-off holds to 30 ps on ASAP7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - contents
+   * - ``clk_core``
+     - ``clk_core``, southwest corner
+     - 709 ps (1.41 GHz)
+     - every register except the register port's own side
+   * - ``clk_cfg``
+     - ``clk_cfg``, east edge
+     - 4.069 ns (245.76 MHz)
+     - register-port handshake, asynchronous to ``clk_core``
+
+Both clocks carry the 100 MHz shift clock in ``shift``. Each domain has its own active-low reset, asserted
+asynchronously and released through a two-stage synchronizer and a registered tree of three stages. The
+interface document, section Resets, gives the cycle counts and the behaviour of each reset alone. Every flop
+other than the synchronizers uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+Datapath registers that are always written before they are read carry no reset.
+
+Every crossing is flop to flop. The register-port request crosses into ``clk_core`` as a level through a
+two-flop synchronizer, and the held address and data registers are sampled only after it. The answer returns
+the same way. Each crossing is bounded by a maximum delay of at most 709 ps without clock latency.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the southwest corner, and the lane array fills the far half of the block. A placed trunk
+of large LVT buffers runs east along the south edge on M6 and M7 at double width and spacing to the centroid of
+the sinks, and a balanced H-tree delivers the clock to four tap points, one per quadrant. Below each tap the tree
+builder builds every net, the gated ones too, each listed by name, and clock gates are cloned per tap region so
+that no gated net spans two taps. Each SRAM clock pin is a sink from the start with its own leaf buffer, because
+its 25 fF pin on a built leaf would slow that leaf by about 40 ps and break the 60 ps clock-slew limit.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+
+   * - part
+     - delay (ps)
+   * - clock pin and entry
+     - 30
+   * - trunk
+     - 80
+   * - H-tree
+     - 80
+   * - three builder levels
+     - 135
+   * - clock gate
+     - 50
+   * - total, against 380
+     - 375
+
+Insertion delay must stay at or under 380 ps and skew at or under 60 ps at SS and FF, measured by the
+project's own script. ``clk_cfg`` has its own small tree from the east edge.
+
+Power grid and layers
+---------------------
+
+Signal routing uses M1 to M7. The block's grid has the platform's M1 and M2 rails, M5 and M6 straps and M7
+straps, and its power pins are the M7 straps. The modem's M8 and M9 grid lands on them. The SRAMs' M4 supply
+stripes are joined by a macro grid of M5 and M6 straps. Static IR drop must be at most 3% per rail, analyzed with
+the feed points at the crossings of the modem's M8 straps (pitch in the integration notes) and with 1.5 mW added
+to each ``fakeram_256x64`` and 0.8 mW to each ``fakeram7_256x32``.

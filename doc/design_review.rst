@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design started, by reviewers who had no part in it,
+and again after a second reading of the plan and the requirements. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench
+runs are named as in the testbench (``+test=NAME``). Flow runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The replica SRAM on the free clock reads the next address at the suppressed edge, so broadcast stage 1
+       sees taps 8, 8, 10, 10, 11 instead of 8, 8, 9, 10, 11 and every collided pass mismatches.
+     - high
+     - The replica SRAM is clocked from the correlator region's gated clock and holds its output across the
+       frozen edge.
+     - bench ``collisions``, with collisions on every tap phase including the first and last tap
+   * - R2
+     - The drain chain freezes but the partial-bank writer does not, so the last drain stage is written twice
+       and the rest of the segment moves by one address.
+     - high
+     - The drain chain carries a valid bit, and nothing is written in the frozen cycle.
+     - bench ``collisions``, with collisions while segments drain
+   * - R3
+     - With a read-modify-write latency of 2, pass (g, b) writes sums 254 and 255 to the score bank that pass
+       (g, b + 1) starts to read. That costs 384 cycles per four-burst acquisition, and the per-burst figure
+       becomes 16,512.
+     - high
+     - A bypass register file holds the last sums of each pass, as many as the latency, and the next pass reads
+       them from it. The final burst streams into the peak search and writes nothing.
+     - bench ``workload``, bit exact, with ``burst_cycles`` at most 16,384
+   * - R4
+     - A pass needs 287 derotated samples (255 main, 32 shadow from the next burst), and one rotation path gives
+       256, so a window takes 18,368 cycles.
+     - medium
+     - Two derotation paths, main and shadow, each one sample per cycle with its own NCO phase and sine table.
+     - bench ``workload`` (``window_cycles`` at most 16,384) and the first synthesis cell count
+   * - R5
+     - A captured (127, 127) rotated by 45 degrees gives 179.6, which rounds to 180 and wraps to -76.
+     - medium
+     - Both derotation paths saturate to 8 bits after rounding. The segment bound of 65,536 then fits 18 bits.
+     - bench ``fullscale``, full-scale samples at 45, 135, 225 and 315 degrees
+   * - R6
+     - A throughput figure taken as four-burst less one-burst cancels every per-group cost, so a design that
+       waits 256 cycles per group still passes.
+     - medium
+     - Two figures, ``window_cycles`` and ``burst_cycles``, each held to 16,384.
+     - bench ``workload``, and the two goals of the specification's limits
+   * - R7
+     - At 12 lanes the last pass of a 2,048-offset window reads sample 2,306, beyond its slot, in the region
+       that a running capture may be writing, and offsets beyond the window enter the scores.
+     - medium
+     - Offsets at or beyond the window are never scored or searched, and the feed makes no read beyond the
+       slot and supplies zeros instead.
+     - bench ``w1000``, with a capture running in the words after the slot
+   * - R8
+     - During a core reset the drop counter is itself in reset, and the leaf flops leave reset only after the
+       tree, so beats can still be written for some cycles.
+     - medium
+     - Beats during a core reset are lost and not counted. Port stages are in reset from the first edge after
+       the pin falls, and the tree depth is stated.
+     - bench ``reset_core``, in mid-capture and mid-acquisition, with an access on every port in the first
+       cycle after the reset
+   * - R9
+     - A write forwarded just before a core reset was refused by the register-port side while the core still
+       carried it out after its reset. A write that the core had sampled before a ``clk_cfg`` reset was called
+       dropped although it took effect.
+     - medium
+     - The register-port side decides at forwarding time. A forwarded request is answered by the core, after
+       its reset if needed. At a ``clk_cfg`` reset only the answer is lost.
+     - bench ``reset_core`` and ``reset_cfg``, each write read back
+   * - R10
+     - Register-port inputs went straight to ``clk_core`` flops, so 49 inputs carried the 2.0 ns budget against
+       the 709 ps crossing bound, and ``cfg_rdata`` failed by about 1.4 ns.
+     - high
+     - Every register-port input is registered in ``clk_cfg`` flops, and the outputs are launched from
+       ``clk_cfg`` flops. Crossings are flop to flop.
+     - the first placed timing in both modes, and the early sign-off run on the placed design
+   * - R11
+     - The stage budget used SLVT figures (20 levels). In LVT a 20-level stage takes about 825 ps, and the 32
+       lane cones in SLVT would pass the 32% SLVT limit.
+     - high
+     - Stages are budgeted in LVT at about 15 levels, and the lane MAC, derotators, DFT, magnitude square and
+       score adder are pipelined to it.
+     - the first placed timing at SS within 5% of the period, with the SLVT share measured on the same
+       netlist
+   * - R12
+     - Below a hand-built trunk the tree builder balances gated branches coarsely, and an SRAM clock pin hung on
+       a built leaf breaks the 60 ps clock-slew limit.
+     - high
+     - Every gated net is listed to the tree builder, clock gates are cloned per tap, SRAM clock pins are sinks
+       from the start with their own leaf buffers, and clock cells are LVT.
+     - the first clock tree, with insertion and skew from the project's clock script
+   * - R13
+     - Five columns of capture banks with channels on every side were 120.6 um wide, the combiner banks could
+       not face south in R0 or MY, and the bank-mux site fell inside a bank.
+     - medium
+     - Mirrored columns abut back to back, every pin side faces a channel of at least 8 um, the bank mux sits
+       south of the array, and the combiner banks face a shared channel.
+     - the placement run, with the floorplan check and the layout picture
+   * - R14
+     - An acquisition could start on a slot that an armed capture then overwrites, so early offset groups used
+       the old burst and later ones the new burst, with no error.
+     - high
+     - ``START`` is refused while an armed capture slot overlaps a selected burst slot. The start check and the
+       arming check are made in one ``clk_core`` unit.
+     - bench ``refused``
+   * - R15
+     - A reset falling asynchronously onto the port stages cleared some payload flops and not others, so the core
+       could act on a half-cleared register request, and a receiver could take a half-cleared result beat.
+     - high
+     - Only the request and valid levels of the port stages are reset. Payload registers have no reset and hold
+       through a ``clk_cfg`` reset.
+     - bench ``reset_core`` and ``reset_cfg``
+   * - R16
+     - A short core reset after the core had answered a ``START`` but before the forwarded level fell made the
+       core see the request again and start a second acquisition.
+     - high
+     - The register-port side drops the forwarded level once the answer is seen and raises ``cfg_ack`` only
+       after the answer level has fallen, so an acknowledged request is no longer visible to the core.
+     - bench ``reset_core``, a core reset right after an answered ``START``
+   * - R17
+     - Port stages released from the synchronizer output left reset before the logic behind them, so a request
+       or beat in that window was taken while its logic was still in reset.
+     - medium
+     - Each port stage is held in reset while either the synchronizer output or the last tree stage is
+       asserted, so ports enter reset first and leave it last.
+     - bench ``reset_core`` and ``reset_cfg``, an access in the first cycle after each reset
+   * - R18
+     - The result link's 320 ps output budget appeared to leave 368 ps from the clock pin, less than the 375 ps
+       of planned insertion.
+     - none
+     - Not a fault. Port budgets are counted from the mean clock arrival at the registers, so insertion delay
+       cancels and only the port registers' skew against that mean remains, which is held to 30 ps.
+     - the sign-off timing check, port-register skew
