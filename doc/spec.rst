@@ -92,8 +92,10 @@ starts at 0. Iteration *i* = 0 to ``TRACK_ITERS`` - 1 does the following.
 2. One pass over burst *i* mod ``BURSTS`` at base *B* with NCO word F\ :sub:`i` gives the partials of lanes e
    (early), e + 1 (prompt) and e + 2 (late), with the arithmetic above.
 3. For each of the three lanes, the coherent sum Q = Σ\ :sub:`s` P\ :sub:`s` and its power
-   p = Q.i^2 + Q.q^2. The timing error is e\ :sub:`t` = div(128 (p\ :sub:`L` - p\ :sub:`E`),
-   p\ :sub:`L` + p\ :sub:`E`), or 0 when the denominator is 0.
+   p = Q.i^2 + Q.q^2. The discriminator e\ :sub:`t` = div(256 (p\ :sub:`L` - p\ :sub:`E`),
+   p\ :sub:`E` + p\ :sub:`P` + p\ :sub:`L`), or 0 when the denominator is 0, estimates the offset of the
+   correlation peak from T in 1/256 sample. The timing error is d\ :sub:`t` = 256 T + e\ :sub:`t` - τ\ :sub:`i`,
+   so it counts from the current estimate and not from the integer offset of the pass.
 4. Over the prompt lane's partials, Z = Σ\ :sub:`s=0..6` P\ :sub:`s+1` conj(P\ :sub:`s`), that is
    Z.i = Σ (P\ :sub:`s+1`.i P\ :sub:`s`.i + P\ :sub:`s+1`.q P\ :sub:`s`.q) and
    Z.q = Σ (P\ :sub:`s+1`.q P\ :sub:`s`.i - P\ :sub:`s+1`.i P\ :sub:`s`.q). The frequency error is
@@ -101,10 +103,11 @@ starts at 0. Iteration *i* = 0 to ``TRACK_ITERS`` - 1 does the following.
    2^20 times the sign of Z.q otherwise.
 5. V\ :sub:`i+1` = sat24(V\ :sub:`i` + asr(e\ :sub:`f`, ``KF2``)) and
    F\ :sub:`i+1` = (F\ :sub:`i` + asr(e\ :sub:`f`, ``KF1``) + V\ :sub:`i+1`) mod 2^24.
-6. τ\ :sub:`i+1` = clamp(τ\ :sub:`i` + asr(2 e\ :sub:`t`, ``KT``) + A, 0, 256 (``WINDOW`` - 1)), where the
+6. τ\ :sub:`i+1` = clamp(τ\ :sub:`i` + asr(d\ :sub:`t`, ``KT``) + A, 0, 256 (``WINDOW`` - 1)), where the
    aiding term A is asr(V\ :sub:`i+1`, ``KA``), or 0 when ``KA`` is 24 or more.
-7. The lock count becomes min(count + 1, 4) when |e\ :sub:`t`| <= ``LOCK_T`` and |e\ :sub:`f`| <= ``LOCK_F``,
-   and 0 otherwise.
+7. The lock count becomes min(count + 1, 4) when |d\ :sub:`t`| <= ``LOCK_T``, |e\ :sub:`f`| <= ``LOCK_F`` and
+   p\ :sub:`P` > max(p\ :sub:`E`, p\ :sub:`L`), and 0 otherwise. The last condition keeps a silent burst, whose
+   errors are both 0, from reading as lock.
 
 After the last iteration, the result record reports F, τ, V, ``LOCKED`` (lock count 4) and the drift
 τ - 256 ``EXPECTED``. With ``TRACK_ITERS`` = 0 it reports F\ :sub:`0`, τ\ :sub:`0`, V = 0 and ``LOCKED`` = 0.
