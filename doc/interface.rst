@@ -169,9 +169,10 @@ Every input is registered in ``clk_cfg`` flops. The request is forwarded to the 
 two-flop synchronizer, and the held address and data are sampled by the core only after that level is seen.
 The core carries out the request and answers with a level of its own, which returns through a two-flop
 synchronizer. The register-port side then drops the forwarded level and waits until the core's answer level has
-fallen before it raises ``cfg_ack``, so an acknowledged request is no longer visible to the core. A request
-costs about four ``clk_cfg`` cycles and six ``clk_core`` cycles. Its effect in the core takes place in one
-``clk_core`` cycle, before its answer leaves the core.
+fallen before it raises ``cfg_ack``, so an acknowledged request is no longer visible to the core. The core's side of
+the handshake keeps its answer level through a core reset, so a request that was answered just before a core
+reset is not carried out again after it. ``cfg_ack`` rises seven ``clk_cfg`` edges after ``cfg_req`` is first
+sampled. The effect of a request takes place in one ``clk_core`` cycle, before its answer leaves the core.
 
 Register map
 ------------
