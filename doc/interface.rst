@@ -348,8 +348,8 @@ Group *g* covers offsets *g* x ``LANES`` to *g* x ``LANES`` + ``LANES`` - 1, and
 correlates group *g* against burst *b*, so there are *P* = *G* x ``BURSTS`` passes of 256 cycles each. After
 the last pass, ``TRACK_ITERS`` tracking iterations follow, each one pass long, and then the result record.
 
-The core answers the ``START`` write in the cycle in which it accepts it. The start record is pushed into the
-result FIFO in the same cycle, and ``BUSY`` is set.
+When the core accepts a ``START``, it sets ``BUSY`` and pushes the start record into the result FIFO in the
+next cycle.
 
 Lane-feed read schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
