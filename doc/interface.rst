@@ -133,8 +133,9 @@ stage resets every unit of the domain.
 
 The port stages are the capture input register, the result output stage and the register-port request stage. A
 port stage is held in reset while either the synchronizer output or the last tree stage is asserted, so it
-enters reset first and leaves it last. Only the valid and request levels of a port stage are reset. Address,
-write-enable and data registers of the port stages have no reset, so no half-cleared payload can be presented.
+enters reset first and leaves it last. Only the valid, last and request levels of a port stage are reset.
+Address, write-enable and data registers of the port stages have no reset, so no half-cleared payload can be
+presented.
 
 A reset of ``clk_core`` alone:
 

@@ -100,14 +100,19 @@ module result_link (
   );
 
   always_ff @(posedge stage_clk) begin
-    {res_last, res_data} <= stage_next;
+    res_data <= stage_next[63:0];
   end
 
+  // valid and last are the control levels of the port, so they alone are reset
   always_ff @(posedge clk) begin
     if (rst_port) begin
       res_valid <= 1'b0;
+      res_last  <= 1'b0;
     end else if (stage_free) begin
       res_valid <= stage_load;
+      if (stage_load) begin
+        res_last <= stage_next[64];
+      end
     end
   end
 
