@@ -1,0 +1,51 @@
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = ivanhoe_tre
+export PLATFORM = asap7
+
+# inputs
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 63
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/save_floorplan.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_DOMAIN_CHAINS = clk_core 0-14 clk_cfg 15
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/save_place.tcl

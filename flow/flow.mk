@@ -1,0 +1,64 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+FLOW_NETLIST ?= build/synth/ivanhoe_tre.v
+FLOW_SDC ?= constraints/ivanhoe_tre.sdc
+FLOW_CORES ?= 4
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivanhoe_tre/base
+
+# the platform sets its own list after the design's, so this one goes on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOORPLAN_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: floorplan place place-image check-floorplan $(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# each stage starts again from the database that the stage before it saved
+floorplan: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb: | $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	$(place_image)
+
+# single steps, from the previous step's database
+$(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS)): flow-%:
+	$(ORFS) do-$*
+
+# the router draws no pictures, so OpenROAD draws the placed DEF
+define place_image
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=$(FLOW_WORK)/ivanhoe_tre_placed.png \
+	IMAGE_RESOLUTION=0.25 IMAGE_SUPPLY=false \
+	openroad -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_WORK)/image.log 2>&1
+endef
+
+place-image:
+	$(place_image)
+
+# the floorplan check, on the floorplan and on the placed design
+define check_stage
+CHECK_STAGE=$(1) CHECK_DEF=$(FLOW_RESULTS)/$(2) openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	> $(FLOW_REPORTS)/check_$(1).txt 2>&1; status=$$?; \
+	grep -E '^(FAIL|[0-9]+ failures)' $(FLOW_REPORTS)/check_$(1).txt; exit $$status
+endef
+
+check-floorplan:
+	$(call check_stage,floorplan,2_floorplan.def)
+	$(call check_stage,place,3_place.def)
