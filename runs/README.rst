@@ -1,0 +1,105 @@
+Runs
+====
+
+Each run of the implementation has one row below, and each run that decided something has a record of its own
+in this folder. Times are in ps and areas in um2, at the slow corner (SS) with the constraints of mode func.
+
+At synthesis, WNS and TNS come from the path report at 709 ps, with ideal clocks and wire loads by fan-out, before
+any buffering. The estimated slack after layout, which counts the buffers and wires that placement adds, is given
+in the notes. Hold is not timed at synthesis. Area includes the fifteen SRAMs (8,599.6 um2), and the cell count
+includes them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 10 6 8 6 9 8 25
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+     - notes
+   * - synth-1
+     - synthesis
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - 17,275.7
+     - 55,753
+     - first full RTL, LANES 32, estimate +18; decided LANES (synth-1.rst)
+   * - synth-1-l12
+     - synthesis
+     - -54.1
+     - -574.3
+     - n/a
+     - n/a
+     - n/a
+     - 14,881.7
+     - 39,738
+     - same RTL at LANES 12, estimate +20
+   * - synth-1-l24
+     - synthesis
+     - -111.0
+     - -23,122.4
+     - n/a
+     - n/a
+     - n/a
+     - 16,433.1
+     - 50,422
+     - same RTL at LANES 24, estimate +25
+   * - synth-2
+     - synthesis
+     - -130.0
+     - -20,390.7
+     - n/a
+     - n/a
+     - n/a
+     - 17,403.7
+     - 56,615
+     - RTL update; equivalence inconclusive without a reset (synth-5.rst)
+   * - synth-3
+     - synthesis
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - 16,853.9
+     - 52,534
+     - RTL update; estimate -468, whole clock relaxed (synth-3.rst)
+   * - synth-4
+     - synthesis
+     - -115.5
+     - -22,019.7
+     - n/a
+     - n/a
+     - n/a
+     - 17,440.7
+     - 56,937
+     - reset pins untimed in synthesis, estimate +18
+   * - synth-5
+     - synthesis
+     - -91.6
+     - -10,004.6
+     - n/a
+     - n/a
+     - n/a
+     - 17,433.4
+     - 57,173
+     - inferred clock gates bounded to 64 bits, estimate +19; equivalent to the RTL (synth-5.rst)
+   * - synth-6
+     - synthesis
+     - -81.7
+     - -16,724.0
+     - n/a
+     - n/a
+     - n/a
+     - 17,404.8
+     - 56,992
+     - RTL update, estimate +15; equivalent to the RTL, early sign-off passes; worst paths (synth-6.rst)
