@@ -1,0 +1,71 @@
+SYNTH_DIR := build/synth
+SYNTH_THREADS := 4
+SYNTH_FLAVOURS ?= LVT RVT
+SYNTH_SDC := constraints/ivanhoe_tre.sdc
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach flavour,$(SYNTH_FLAVOURS),\
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/fakeram_256x64.lib \
+	$(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+# synthesis
+# the settings file changes only when LANES or the flavours do, so that a new setting rebuilds the netlist
+SYNTH_SETTINGS := LANES=$(LANES) FLAVOURS=$(SYNTH_FLAVOURS)
+$(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_DIR)/settings.txt || \
+    echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt)
+
+$(SYNTH_DIR)/ivanhoe_tre.v: $(RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+	mkdir -p $(SYNTH_DIR)/equiv/in
+	rm -rf $(SYNTH_DIR)/equiv/in/hints
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) \
+	    "$(LANES)" "$(SYNTH_FLAVOURS)" $(SYNTH_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1
+	cp $(SYNTH_SDC) $(SYNTH_DIR)/ivanhoe_tre.sdc
+
+# equivalence of the netlist with the RTL
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real folder of
+# equiv/ with its inputs in equiv/in/.
+EQUIV_DIR = $(realpath $(SYNTH_DIR))/equiv
+
+$(SYNTH_DIR)/equiv/in/ref.v: $(RTL) $(SYNTH_DIR)/settings.txt
+	mkdir -p $(SYNTH_DIR)/equiv/in
+	gatesyn ref --top ivanhoe_tre $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(ASAP7_SS_LIBS)) \
+	    --findings $(SYNTH_DIR)/equiv/in/ref.findings -o $@ $(RTL) > $(SYNTH_DIR)/equiv/ref.log 2>&1
+
+$(SYNTH_DIR)/equiv/job.yaml: $(SYNTH_DIR)/ivanhoe_tre.v $(SYNTH_DIR)/equiv/in/ref.v
+	cp $(SYNTH_DIR)/ivanhoe_tre.v $(SYNTH_DIR)/equiv/in/ivanhoe_tre.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/ivanhoe_tre.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'ivanhoe_tre'" \
+	    "verilog_design2_top: 'ivanhoe_tre'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(ASAP7_SS_LIBS)))]" \
+	    "mode: replace" \
+	    "reset: {rst_core_n: 0, rst_cfg_n: 0}" \
+	    "reset_cycles: 8" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_core', 'clk_cfg']" \
+	    "control_rule: off" \
+	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" \
+	    "threads: $(SYNTH_THREADS)" \
+	    "budget_wall_s: 5400" > $@
+
+synth-equiv: $(SYNTH_DIR)/equiv/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+comma := ,
+
+# layout flow
+# The router takes OpenROAD's commands and runs the stock flow's scripts unchanged. OpenROAD cannot read its
+# databases, so pictures and sign-off are given the DEF that each stage writes.
+OPENROAD_EXE := $(shell command -v laypnr)
