@@ -11,9 +11,15 @@ RESET_SIM := poppy sim --top reset_x_tb -nospecify --threads 1 --build-threads 4
 reset-sim: reset-sim-rtl reset-sim-netlist
 
 # rtl, with the kit's clock gate model
-reset-sim-rtl:
+# The kit ships its cell models in RVT only, so the clock-gate wrapper is renamed to the RVT cell, whose function
+# is the same.
+$(RESET_DIR)/clock_gate_rvt.sv: rtl/clock_gate.sv
 	mkdir -p $(RESET_DIR)
-	$(RESET_SIM) $(RESET_BENCH) $(RESET_RTL) $(RESET_SRAM_MODELS) $(addprefix -v ,$(RESET_CELL_MODELS)) \
+	sed -E 's/_ASAP7_75t_(SL|L|SRAM)\b/_ASAP7_75t_R/g' $< > $@
+
+reset-sim-rtl: $(RESET_DIR)/clock_gate_rvt.sv
+	$(RESET_SIM) $(RESET_BENCH) $(filter-out rtl/clock_gate.sv,$(RESET_RTL)) $< $(RESET_SRAM_MODELS) \
+	    $(addprefix -v ,$(RESET_CELL_MODELS)) \
 	    > $(RESET_DIR)/rtl.log 2>&1 || { tail -n 25 $(RESET_DIR)/rtl.log; exit 1; }
 	tail -n 2 $(RESET_DIR)/rtl.log
 
