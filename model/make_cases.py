@@ -155,8 +155,8 @@ def four_burst_case(waves, replicas):
     for b in range(4):
         ssb = Ssb(1777.25 + 0.05 * b, 1.0, frequency(nco, -0.6), rng.uniform(0, 2 * np.pi))
         bursts.append(pack_tdata(*make_burst(rng, waves[2], [ssb], snr_db=-3.0)))
-    gain = (6 << 16) | (2 << 8) | (4 << 4) | 1
-    return Case("wl_b4_w2048", 2048, 4, 2, 4, nco, 1770, gain=gain,
+    # no tracking here, so that the four-burst and one-burst acquisitions differ only in their bursts
+    return Case("wl_b4_w2048", 2048, 4, 2, 0, nco, 1770,
                 beats=slot_beats(bursts), replica_words=pack_replicas(replicas))
 
 
@@ -217,7 +217,9 @@ def small_case(waves, replicas):
     nco = 0x1C71C7
     ssb = Ssb(37.0, 1.0, frequency(nco, -2.7), 1.9)
     words = pack_tdata(*make_burst(rng, waves[1], [ssb], snr_db=6.0), rng=rng)
-    return Case("small", 64, 1, 1, 2, nco, 37, beats=slot_beats([words]),
+    # KA = 6 puts the aiding term to work
+    gain = (6 << 16) | (2 << 8) | (4 << 4) | 1
+    return Case("small", 64, 1, 1, 2, nco, 37, gain=gain, beats=slot_beats([words]),
                 replica_words=pack_replicas(replicas))
 
 
