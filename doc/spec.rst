@@ -300,3 +300,98 @@ straps, and its power pins are the M7 straps. The modem's M8 and M9 grid lands o
 stripes are joined by a macro grid of M5 and M6 straps. Static IR drop must be at most 3% per rail, analyzed with
 the feed points at the crossings of the modem's M8 straps (pitch in the integration notes) and with 1.5 mW added
 to each ``fakeram_256x64`` and 0.8 mW to each ``fakeram7_256x32``.
+
+Floorplan
+---------
+
+Data enters at the north, flows east through the lanes and leaves at the east edge. The outline is a 1.5:1
+rectangle at 63% utilization of cells and macros, with a 1.08 um margin between die and core. It is derived from
+the synthesized netlist with every flop counted as its scan flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells with scan
+     - 9,902.7 um2
+   * - macros (10 x 16.72 x 42 + 5 x 8.36 x 42)
+     - 8,778.0 um2
+   * - core area at 63%
+     - 29,651.9 um2
+   * - core, snapped to 519 rows of 0.27 um and 3,919 sites of 0.054 um
+     - 211.626 x 140.130 um
+   * - die
+     - 213.786 x 142.290 um, 30,419.6 um2
+
+The figures above are those of the trial netlist, and the outline is fixed at RTL freeze from the netlist of that
+time.
+
+Every SRAM has its signal pins on M4 along one vertical edge (the west edge in R0), so macros are placed in R0 or
+MY only, with the pin edge facing a channel of at least 8 um. Their other sides abut the core edge or another
+macro, or leave 14 um or more, because shorter rows get no taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - lower-left corner (um)
+   * - capture banks 0 and 1
+     - MY
+     - (1.080, 99.168), (1.080, 57.168)
+   * - capture banks 2 and 3
+     - R0
+     - (29.800, 99.168), (29.800, 57.168)
+   * - capture banks 4 and 5
+     - MY
+     - (46.520, 99.168), (46.520, 57.168)
+   * - capture banks 6 and 7
+     - R0
+     - (75.240, 99.168), (75.240, 57.168)
+   * - capture banks 8 and 9
+     - MY
+     - (91.960, 99.168), (91.960, 57.168)
+   * - replica store
+     - MY
+     - (122.688, 50.112)
+   * - partial banks
+     - MY
+     - (163.986, 99.168), (163.986, 57.168)
+   * - score banks
+     - R0
+     - (184.346, 99.168), (184.346, 57.168)
+
+The capture buffer fills the northwest as five columns of two banks, about 107.6 x 84 um. Mirrored columns abut
+back to back where no pins face each other, and every pin edge faces a 12 um channel that holds those banks'
+request muxes. The replica store stands 14 um east of the capture array, level with the middle of the lane
+region and clear of the array's south-east corner, with its pins toward the lanes. The four combiner banks stand
+north-east as two mirrored columns facing a shared 12 um channel, and a 20 um logic strip runs along the east
+edge for the tracking unit, the sequencer, the register file and the result FIFO. The macro rows are snapped to
+the M4 track pitch of 0.048 um, so every SRAM pin lies on a track.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``cap_*``
+     - north, above the capture unit
+   * - ``res_*``
+     - east, north of the register port
+   * - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - east
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - west, below the capture banks
+   * - ``clk_core``, ``rst_core_n``
+     - south edge at the southwest corner, where the clock trunk starts eastward
+
+Scan
+----
+
+Every flop except the four asynchronous reset-synchronizer flops is a scan flop. Sixteen chains are stitched by
+location after global placement, each within one clock domain: chains 0 to 14 hold the ``clk_core`` flops and
+chain 15 the ``clk_cfg`` flops. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every flop whose output feeds the next scan input. Each ``scan_out`` is
+gated by ``test_mode`` and is 0 in ``func``. ``scan_en`` reaches every scan enable and every clock gate's test
+enable through a buffer tree.
