@@ -103,3 +103,13 @@ includes them too.
      - 17,404.8
      - 56,992
      - RTL update, estimate +15; equivalent to the RTL, early sign-off passes; worst paths (synth-6.rst)
+   * - place-1
+     - detailed placement
+     - -23.6
+     - -721.7
+     - n/a
+     - 0.099
+     - 0
+     - 19,010
+     - 64,367
+     - first placement, ideal clocks; TNS includes two test-mode paths of the flow's constraints (place-1.rst)
