@@ -6,6 +6,19 @@ proc scan_twin { master_name } {
   return ""
 }
 
+# output pin that drives a net, or "" when nothing does
+proc net_driver { net } {
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc is_scan_flop { master_name } {
   return [regexp {^SDFHx[1-4]_ASAP7_75t_} $master_name]
 }
