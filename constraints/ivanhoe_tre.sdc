@@ -31,6 +31,11 @@ set_clock_uncertainty -setup 120 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
 
 # test controls
+# test_mode only bypasses the reset synchronizers and gates scan_out, so the flow holds it low as in func. Left
+# free it put shift-only paths (test_mode to scan_out) under functional budgets that no repair can meet.
+if {!$held_controls} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 if {$held_controls} {
     set test_level [expr {$mode eq "shift" ? 1 : 0}]
     # scan_en is low in func and high in shift, where it also opens every clock gate
@@ -110,9 +115,9 @@ if {$mode eq "shift" || !$held_controls} {
     }
 }
 
-# scan_en and test_mode are free only in the flow, where they take the same fifth
+# scan_en is free only in the flow, where it takes the same fifth
 if {!$held_controls} {
-    set control_inputs [get_ports {scan_en test_mode}]
+    set control_inputs [get_ports scan_en]
     set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] $control_inputs
     set_input_delay {*}$core_clock -min 0 $control_inputs
 }

@@ -1,4 +1,4 @@
-include = "signoff/ivanhoe_tre.limits.toml"
+include = ["signoff/ivanhoe_tre.limits.toml", "signoff/ivanhoe_tre.power.toml"]
 design = "design.json"
 patience = 3
 
