@@ -143,7 +143,8 @@ A reset of ``clk_core`` alone:
 - disarms the capture slot and clears every counter and register of the core to its reset value;
 - loses capture beats that arrive while the core is in reset, and does not count them as dropped;
 - leaves the register-port side running. A request that arrives while that side sees the core in reset is
-  answered at once with ``cfg_err`` and has no effect. A request already forwarded to the core is carried out
+  answered at once with ``cfg_err`` and has no effect. That side sees the core out of reset three ``clk_cfg``
+  edges after the core leaves it, so a request in the first ``clk_cfg`` cycles after a core reset is refused. A request already forwarded to the core is carried out
   by the core after it leaves reset, and then answered, so its effect and its answer agree.
 
 A reset of ``clk_cfg`` alone leaves the core running. A request that the core had already sampled is completed
@@ -411,8 +412,8 @@ Result link
 
 Result beats leave on a valid/ready link. A beat transfers at each edge where ``res_valid`` and ``res_ready``
 are both high. While ``res_valid`` is high, ``res_data`` and ``res_last`` hold until the beat is taken. The result
-FIFO holds 16 beats. When it is full, the sequencer holds at its next record, and those cycles are counted in
-``BACKPRESSURE``. Back-pressure never changes a result, and costs only the cycles it holds.
+FIFO holds 16 beats. When it is full, the sequencer holds at its next record, the start record included, and
+those cycles are counted in ``BACKPRESSURE``. A record can stop part-way, one beat at a time. Back-pressure never changes a result, and costs only the cycles it holds.
 
 Every acquisition produces a start record of one beat and, at its end, a result record of seven beats.
 ``res_last`` is high on the last beat of each record. Unused bits are 0.
