@@ -395,3 +395,45 @@ chain 15 the ``clk_cfg`` flops. No chain ends on a synchronizer's first stage. A
 inverted output, so a chain inverts at every flop whose output feeds the next scan input. Each ``scan_out`` is
 gated by ``test_mode`` and is 0 in ``func``. ``scan_en`` reaches every scan enable and every clock gate's test
 enable through a buffer tree.
+
+Verification
+------------
+
+The reference model (``model/ivanhoe_model.py``) implements the Arithmetic section bit for bit, and writes the
+acquisition cases of ``tests/cases`` with their expected records. The self-checking testbench is written from
+this specification and the interface document, and compares every record with those cases. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - purpose
+   * - ``workload``
+     - the sustained workload, with both throughput figures and the activity for power
+   * - ``collisions``
+     - capture writes aimed at the feed at least once in every 200 cycles, at every read phase (additional
+       requirement 2)
+   * - ``reset_core``, ``reset_cfg``
+     - each reset alone in mid-traffic, with an access on every port in the first cycle after it
+   * - ``refused``
+     - every refused request of the interface
+   * - ``backpressure``
+     - a full result FIFO, results unchanged
+   * - ``w1000``
+     - a window that is not a multiple of ``LANES``, with a capture after the slot
+   * - ``fullscale``
+     - derotation saturation
+   * - ``tracking``
+     - loop convergence, lock and drift
+   * - ``capture``
+     - register reset values, dropped beats, ``cap_tlast`` and ties in the peak search
+
+``window_cycles`` is twice the difference between one-burst acquisitions over 2,048 and 1,024 offsets, so it
+counts every per-group cost, and ``burst_cycles`` is the difference between four-burst and one-burst
+acquisitions over the full window, divided by three, so it counts every per-burst cost. Both must be at most
+16,384 at 32 lanes.
+
+The project's own scripts cover what sign-off does not measure: the four-state reset simulation (no control
+output unknown after reset), the scan shift simulation through every chain, the clock-gate test enables, the
+Vt mix, the replica broadcast depth, the ``stall`` and ``broadcast`` path groups at SS and FF (additional
+requirement 1), the clock insertion delay and skew, the floorplan and scan targets, and the IR feed points.
