@@ -44,8 +44,8 @@ module capture_buffer (
   assign serve_bank = retry_valid ? retry_bank : read_bank;
   assign serve_row = retry_valid ? retry_row : read_row;
 
-  // banks
-  logic [63:0] bank_data [BANKS];
+  // banks, with the selects beyond the last bank reading zero
+  logic [63:0] bank_data [16];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic write_hit;
@@ -64,9 +64,17 @@ module capture_buffer (
     );
   end
 
+  for (genvar bank = BANKS; bank < 16; bank++) begin : g_no_bank
+    assign bank_data[bank] = 64'd0;
+  end
+
   // bank mux
+  // The select is registered once per byte of the word, so that no copy drives more than eight bits of the
+  // ten-way mux.
+  localparam int SLICES = 8;
+
   logic       select_valid;
-  logic [3:0] select_bank;
+  logic [3:0] select_bank [SLICES];
   logic       mux_clk;
 
   always_ff @(posedge clk) begin
@@ -78,7 +86,9 @@ module capture_buffer (
   end
 
   always_ff @(posedge clk) begin
-    select_bank <= serve_bank;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      select_bank[slice] <= serve_bank;
+    end
   end
 
   clock_gate u_mux_gate (
@@ -89,7 +99,9 @@ module capture_buffer (
   );
 
   always_ff @(posedge mux_clk) begin
-    read_data <= bank_data[select_bank];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_data[8*slice +: 8] <= bank_data[select_bank[slice]][8*slice +: 8];
+    end
   end
 
 endmodule

@@ -1,32 +1,32 @@
 module correlator #(
   parameter int LANES = 32
 ) (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               scan_en,
-  input  logic [LANES/4-1:0] group_clk,
-  input  logic [LANES/4-1:0] group_enable,
-  input  logic               drain_clk,
-  input  logic               drain_enable,
-  input  logic [15:0]        main_sample,
-  input  logic [15:0]        shadow_sample,
-  input  logic               chain_load,
-  input  logic               shadow_shift,
-  input  logic               segment_start,
-  input  logic               dump_valid,
-  input  logic [7:0]         dump_group,
-  input  logic [1:0]         dump_burst,
-  input  logic [2:0]         dump_seg,
-  input  logic               dump_last,
-  input  logic [8*LANES-1:0] taps,
-  output logic               part_valid,
-  output logic [17:0]        part_i,
-  output logic [17:0]        part_q,
-  output logic [5:0]         part_lane,
-  output logic [2:0]         part_seg,
-  output logic [7:0]         part_group,
-  output logic [1:0]         part_burst,
-  output logic               part_last
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic [LANES/4-1:0]  group_clk,
+  input  logic [LANES/4-1:0]  group_enable,
+  input  logic                drain_clk,
+  input  logic                drain_enable,
+  input  logic [15:0]         main_sample,
+  input  logic [15:0]         shadow_sample,
+  input  logic                chain_load,
+  input  logic                shadow_shift,
+  input  logic                segment_start,
+  input  logic                dump_valid,
+  input  logic [7:0]          dump_group,
+  input  logic [1:0]          dump_burst,
+  input  logic [2:0]          dump_seg,
+  input  logic                dump_last,
+  input  logic [24*LANES-1:0] taps,
+  output logic                part_valid,
+  output logic [17:0]         part_i,
+  output logic [17:0]         part_q,
+  output logic [5:0]          part_lane,
+  output logic [2:0]          part_seg,
+  output logic [7:0]          part_group,
+  output logic [1:0]          part_burst,
+  output logic                part_last
 );
 
   localparam int GROUPS = LANES / 4;
@@ -73,16 +73,28 @@ module correlator #(
     for (genvar member = 0; member < 4; member++) begin : g_lane
       localparam int LANE = 4 * group + member;
 
+      // Every lane takes its own copies of the group's segment start, one for each half of an accumulator and one
+      // for the drain stage, so that the start reaches the accumulator adds from a nearby register of small fanout.
+      logic [4:0] lane_segment_start;
+
+      always_ff @(posedge group_clk[group]) begin
+        if (rst) begin
+          lane_segment_start <= '0;
+        end else begin
+          lane_segment_start <= {5{group_segment_start}};
+        end
+      end
+
       lane u_lane (
         .clk            (group_clk[group]),
         .shadow_clk     (shadow_clk),
         .rst            (rst),
         .chain_load     (group_chain_load),
-        .segment_start  (group_segment_start),
+        .segment_start  (lane_segment_start),
         .dump_valid     (group_dump_valid),
         .chain_in       (chain[LANE+1]),
         .shadow_in      (shadow[LANE+1]),
-        .tap            (taps[8*LANE +: 8]),
+        .tap            (taps[24*LANE +: 24]),
         .drain_in       (drain[LANE+1]),
         .drain_valid_in (drain_valid[LANE+1]),
         .chain          (chain[LANE]),
@@ -94,6 +106,7 @@ module correlator #(
   end
 
   // drain tags: lane l leaves lane 0 in the l-th region cycle after its dump
+  logic       drain_dump_ahead;
   logic       drain_dump;
   logic [5:0] drain_lane;
   logic [7:0] drain_group;
@@ -103,9 +116,11 @@ module correlator #(
 
   always_ff @(posedge drain_clk) begin
     if (rst) begin
+      drain_dump_ahead <= 1'b0;
       drain_dump <= 1'b0;
     end else begin
-      drain_dump <= segment_start;
+      drain_dump_ahead <= segment_start;
+      drain_dump <= drain_dump_ahead;
     end
   end
 

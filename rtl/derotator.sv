@@ -14,12 +14,20 @@ module derotator (
   logic signed [7:0] align_i;
   logic signed [7:0] align_q;
   logic [23:0]       phase;
+  logic [23:0]       phase_next;
+  logic [7:0]        rising_index;
+  logic [7:0]        falling_index;
   logic [11:0]       index;
 
+  assign phase_next = first ? start_phase : phase + freq;
+
+  // each half of the table reads its own copy of the index, so that no phase bit drives both decoders
   always_ff @(posedge clk) begin
     align_i <= word[16*select +: 8];
     align_q <= word[16*select + 8 +: 8];
-    phase <= first ? start_phase : phase + freq;
+    phase <= phase_next;
+    rising_index <= phase_next[21:14];
+    falling_index <= phase_next[21:14];
     index <= first ? start_index : index + 12'd1;
   end
 
@@ -34,9 +42,15 @@ module derotator (
   assign sine_negative = quadrant[1];
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
-  sine_table u_table (
-    .index   (phase[21:14]),
+  sine_table u_rising_table (
+    .index   (rising_index),
     .rising  (rising),
+    .falling ()
+  );
+
+  sine_table u_falling_table (
+    .index   (falling_index),
+    .rising  (),
     .falling (falling)
   );
 
@@ -58,7 +72,34 @@ module derotator (
     lookup_q <= align_q;
   end
 
-  // products with the table magnitudes, signs applied in the sums
+  // products with the table magnitudes in two steps, over the magnitude's bits 8:5 and 4:0, signs applied in the
+  // sums
+  logic               partial_zero;
+  logic               partial_sine_negative;
+  logic               partial_cosine_negative;
+  logic signed [11:0] high_ic;
+  logic signed [11:0] high_qs;
+  logic signed [11:0] high_qc;
+  logic signed [11:0] high_is;
+  logic signed [12:0] low_ic;
+  logic signed [12:0] low_qs;
+  logic signed [12:0] low_qc;
+  logic signed [12:0] low_is;
+
+  always_ff @(posedge clk) begin
+    partial_zero <= lookup_zero;
+    partial_sine_negative <= lookup_sine_negative;
+    partial_cosine_negative <= lookup_cosine_negative;
+    high_ic <= 12'(lookup_i * $signed({1'b0, cosine_magnitude[8:5]}));
+    high_qs <= 12'(lookup_q * $signed({1'b0, sine_magnitude[8:5]}));
+    high_qc <= 12'(lookup_q * $signed({1'b0, cosine_magnitude[8:5]}));
+    high_is <= 12'(lookup_i * $signed({1'b0, sine_magnitude[8:5]}));
+    low_ic <= 13'(lookup_i * $signed({1'b0, cosine_magnitude[4:0]}));
+    low_qs <= 13'(lookup_q * $signed({1'b0, sine_magnitude[4:0]}));
+    low_qc <= 13'(lookup_q * $signed({1'b0, cosine_magnitude[4:0]}));
+    low_is <= 13'(lookup_i * $signed({1'b0, sine_magnitude[4:0]}));
+  end
+
   logic               product_zero;
   logic               product_sine_negative;
   logic               product_cosine_negative;
@@ -68,13 +109,13 @@ module derotator (
   logic signed [17:0] product_is;
 
   always_ff @(posedge clk) begin
-    product_zero <= lookup_zero;
-    product_sine_negative <= lookup_sine_negative;
-    product_cosine_negative <= lookup_cosine_negative;
-    product_ic <= 18'(lookup_i * $signed({1'b0, cosine_magnitude}));
-    product_qs <= 18'(lookup_q * $signed({1'b0, sine_magnitude}));
-    product_qc <= 18'(lookup_q * $signed({1'b0, cosine_magnitude}));
-    product_is <= 18'(lookup_i * $signed({1'b0, sine_magnitude}));
+    product_zero <= partial_zero;
+    product_sine_negative <= partial_sine_negative;
+    product_cosine_negative <= partial_cosine_negative;
+    product_ic <= (18'(high_ic) <<< 5) + 18'(low_ic);
+    product_qs <= (18'(high_qs) <<< 5) + 18'(low_qs);
+    product_qc <= (18'(high_qc) <<< 5) + 18'(low_qc);
+    product_is <= (18'(high_is) <<< 5) + 18'(low_is);
   end
 
   // y.i = x.i C + x.q S and y.q = x.q C - x.i S, with each negation as an inversion and a carry in

@@ -42,6 +42,8 @@ module dft8 (
 
   logic               bin_active;
   logic [2:0]         bin;
+  logic [2:0]         index_i [8];
+  logic [2:0]         index_q [8];
 
   logic signed [17:0] term_i [8];
   logic signed [17:0] term_q [8];
@@ -54,6 +56,7 @@ module dft8 (
   logic signed [19:0] odd_i;
   logic signed [19:0] even_q;
   logic signed [19:0] odd_q;
+  logic [3:0]         sum_odd;
   logic signed [20:0] unit_i;
   logic signed [20:0] unit_q;
   logic signed [19:0] root_i;
@@ -133,6 +136,21 @@ module dft8 (
     end
   end
 
+  // Each term keeps its own twiddle index m = s k mod 8, and m + 2 for the q part, stepped by s with the bin, so
+  // that the bin counter does not drive the select of every term. The index of an even segment is even, which is
+  // stated in the pick below, so that those terms keep only their P.i and P.q inputs.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (rst || hold_load) begin
+        index_i[s] <= 3'd0;
+        index_q[s] <= 3'd2;
+      end else if (bin_active) begin
+        index_i[s] <= index_i[s] + 3'(s);
+        index_q[s] <= index_q[s] + 3'(s);
+      end
+    end
+  end
+
   // twiddle selection: index m = s k mod 8 picks one of P.i, P.i+P.q, P.q, P.q-P.i,
   // negated for m >= 4; the q part uses m + 2
   function automatic logic signed [17:0] pick(
@@ -154,10 +172,10 @@ module dft8 (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      logic [2:0] m;
-      m = 3'(s * bin);
-      next_term_i[s] = pick(m, hold_a[s], hold_b[s], hold_c[s], hold_d[s]);
-      next_term_q[s] = pick(m + 3'd2, hold_a[s], hold_b[s], hold_c[s], hold_d[s]);
+      logic odd;
+      odd = s % 2 == 1;
+      next_term_i[s] = pick({index_i[s][2:1], odd && index_i[s][0]}, hold_a[s], hold_b[s], hold_c[s], hold_d[s]);
+      next_term_q[s] = pick({index_q[s][2:1], odd && index_q[s][0]}, hold_a[s], hold_b[s], hold_c[s], hold_d[s]);
     end
   end
 
@@ -185,11 +203,16 @@ module dft8 (
     odd_q  <= 20'(pair_q[2]) + 20'(pair_q[3]);
   end
 
+  // copies of stage_odd[2], one per sum, keep the odd-bin select off the adds
   always_ff @(posedge clk) begin
-    unit_i <= stage_odd[2] ? 21'(even_i) : 21'(even_i) + 21'(odd_i);
-    unit_q <= stage_odd[2] ? 21'(even_q) : 21'(even_q) + 21'(odd_q);
-    root_i <= stage_odd[2] ? odd_i : '0;
-    root_q <= stage_odd[2] ? odd_q : '0;
+    sum_odd <= {4{stage_odd[1]}};
+  end
+
+  always_ff @(posedge clk) begin
+    unit_i <= sum_odd[0] ? 21'(even_i) : 21'(even_i) + 21'(odd_i);
+    unit_q <= sum_odd[1] ? 21'(even_q) : 21'(even_q) + 21'(odd_q);
+    root_i <= sum_odd[2] ? odd_i : '0;
+    root_q <= sum_odd[3] ? odd_q : '0;
   end
 
   // 32767 u + 23170 r, with 23170 = 2^14 + 2^12 + 2^11 + 2^9 + 2^7 + 2^1

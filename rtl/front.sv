@@ -159,7 +159,7 @@ module front #(
   );
 
   // replica store
-  logic [8*LANES-1:0] taps;
+  logic [24*LANES-1:0] taps;
 
   replica_store #(
     .LANES   (LANES),

@@ -31,10 +31,10 @@ module lane_feed #(
 );
 
   localparam int GROUP_WORDS = LANES / 4;
-  localparam int DEROTATION_DEPTH = 4;
+  localparam int DEROTATION_DEPTH = 5;
   // pass cycle c is slot cycle c + CHAIN_LEAD, shadow samples leave the derotator from slot cycle SHADOW_LEAD
-  localparam int CHAIN_LEAD = DEROTATION_DEPTH + 4;
-  localparam int SHADOW_LEAD = DEROTATION_DEPTH + 6;
+  localparam int CHAIN_LEAD = DEROTATION_DEPTH + 3;
+  localparam int SHADOW_LEAD = DEROTATION_DEPTH + 5;
 
   typedef struct packed {
     logic [3:0] bank;
@@ -423,12 +423,17 @@ module lane_feed #(
   // A collision delays the read data by one cycle and suppresses the one region edge before the load, and the
   // cycles on either side of a presented read hold no read that can collide, so the bank-mux register holds the
   // word in the cycle before region edge r + 3 whether the read collided or not.
-  logic        made_d1;
-  logic        made_d2;
-  logic        main_word_clk;
-  logic        shadow_word_clk;
-  logic [63:0] main_word;
-  logic [63:0] shadow_word;
+  //
+  // The alignment takes sample 0 of the word from the bank-mux register at that same edge, so the buffers hold
+  // samples 1 to 3 only. Aligning one region cycle ahead of the buffer leaves room for the derotators' two-step
+  // products without moving a read.
+  logic         made_d1;
+  logic         made_d2;
+  logic         main_word_clk;
+  logic         shadow_word_clk;
+  logic [15:0]  first_sample;
+  logic [63:16] main_word;
+  logic [63:16] shadow_word;
 
   always_ff @(posedge feed_clk) begin
     if (rst) begin
@@ -455,20 +460,22 @@ module lane_feed #(
   );
 
   // words that are not read come in as zeros
+  assign first_sample = made_d2 ? read_data[15:0] : 16'd0;
+
   always_ff @(posedge main_word_clk) begin
-    main_word <= made_d2 ? read_data : 64'd0;
+    main_word <= made_d2 ? read_data[63:16] : 48'd0;
   end
 
   always_ff @(posedge shadow_word_clk) begin
-    shadow_word <= made_d2 ? read_data : 64'd0;
+    shadow_word <= made_d2 ? read_data[63:16] : 48'd0;
   end
 
   // derotation, one path per chain
   derotator u_main_derotator (
     .clk         (feed_clk),
-    .word        (main_word),
-    .select      (slot_cycle[1:0] + 2'd1),
-    .first       (slot_cycle == 8'd3),
+    .word        ({main_word, first_sample}),
+    .select      (slot_cycle[1:0] + 2'd2),
+    .first       (slot_cycle == 8'd2),
     .start_phase (main_phase),
     .start_index (main_sample_start),
     .freq        (freq),
@@ -478,9 +485,9 @@ module lane_feed #(
 
   derotator u_shadow_derotator (
     .clk         (feed_clk),
-    .word        (shadow_word),
-    .select      (slot_cycle[1:0] + 2'd3),
-    .first       (slot_cycle == 8'd5),
+    .word        ({shadow_word, first_sample}),
+    .select      (slot_cycle[1:0]),
+    .first       (slot_cycle == 8'd4),
     .start_phase (shadow_phase),
     .start_index ({shadow_index, 2'b00}),
     .freq        (freq),
@@ -489,6 +496,8 @@ module lane_feed #(
   );
 
   // lane controls, two region cycles ahead of the edge they act on
+  // The segment start leads by three, because it passes a group copy and then a lane copy. A run start in between
+  // restarts the slot count, so it must not let a start through.
   always_ff @(posedge feed_clk) begin
     if (rst) begin
       chain_load <= 1'b0;
@@ -498,7 +507,7 @@ module lane_feed #(
     end else begin
       chain_load <= slot_cycle == 8'(CHAIN_LEAD - 3);
       shadow_shift <= slot_cycle >= 8'(SHADOW_LEAD - 2) && slot_cycle < 8'(SHADOW_LEAD + LANES - 2);
-      segment_start <= slot_cycle[4:0] == 5'(CHAIN_LEAD);
+      segment_start <= !run_start && slot_cycle[4:0] == 5'(CHAIN_LEAD - 1);
       if (slot_cycle[4:0] == 5'(CHAIN_LEAD)) begin
         dump_valid <= (slot_cycle[7:5] == 3'd0) ? previous_valid : main_valid;
       end

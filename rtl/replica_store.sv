@@ -2,21 +2,21 @@ module replica_store #(
   parameter int LANES   = 32,
   parameter int TAP_LAG = 3
 ) (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               scan_en,
-  input  logic               replica_clk,
-  input  logic [LANES/4-1:0] group_clk,
-  input  logic               run_start,
-  input  logic [1:0]         run_replica,
-  input  logic               run_busy,
-  input  logic               rep_req,
-  input  logic               rep_we,
-  input  logic [7:0]         rep_addr,
-  input  logic [31:0]        rep_wdata,
-  output logic               rep_ack,
-  output logic [31:0]        rep_rdata,
-  output logic [8*LANES-1:0] taps
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                replica_clk,
+  input  logic [LANES/4-1:0]  group_clk,
+  input  logic                run_start,
+  input  logic [1:0]          run_replica,
+  input  logic                run_busy,
+  input  logic                rep_req,
+  input  logic                rep_we,
+  input  logic [7:0]          rep_addr,
+  input  logic [31:0]         rep_wdata,
+  output logic                rep_ack,
+  output logic [31:0]         rep_rdata,
+  output logic [24*LANES-1:0] taps
 );
 
   localparam int GROUPS = LANES / 4;
@@ -102,6 +102,15 @@ module replica_store #(
     rep_rdata <= replica_data;
   end
 
+  // radix-4 recoding of a 4-bit tap into two digits, each as one, two and negate
+  function automatic logic [5:0] recode(input logic [3:0] tap);
+    logic [2:0] low;
+    logic [2:0] high;
+    low = {tap[1], tap[1] && !tap[0], tap[0]};
+    high = {tap[3], (tap[3] && !tap[2] && !tap[1]) || (!tap[3] && tap[2] && tap[1]), tap[2] ^ tap[1]};
+    return {high, low};
+  endfunction
+
   // broadcast: macro, columns, lane groups, lanes
   logic [7:0] broadcast_stage1;
   logic [7:0] column_tap [COLUMNS];
@@ -127,14 +136,17 @@ module replica_store #(
       broadcast_stage3 <= column_tap[group / 2];
     end
 
+    // The last stage carries the tap recoded, which takes the recoding out of the lanes' product stage. It holds
+    // one copy of the recoded part for each of the four products (ii, qi, qq, iq), to keep the fanout of each bit
+    // within one product.
     for (genvar member = 0; member < 4; member++) begin : g_member
-      logic [7:0] broadcast_stage4;
+      logic [23:0] broadcast_stage4;
 
       always_ff @(posedge group_clk[group]) begin
-        broadcast_stage4 <= broadcast_stage3;
+        broadcast_stage4 <= {{2{recode(broadcast_stage3[7:4])}}, {2{recode(broadcast_stage3[3:0])}}};
       end
 
-      assign taps[8*(4*group + member) +: 8] = broadcast_stage4;
+      assign taps[24*(4*group + member) +: 24] = broadcast_stage4;
     end
   end
 

@@ -19,7 +19,7 @@ module result_link (
   localparam int DEPTH   = 16;
   localparam int ENTRIES = DEPTH - 1;
 
-  logic [64:0] store [ENTRIES];
+  logic [64:0] store [DEPTH];
   logic [ENTRIES-1:0] store_clk;
   logic [3:0]  write_index;
   logic [3:0]  read_index;
@@ -88,6 +88,9 @@ module result_link (
 
     assign store[entry] = entry_data;
   end
+
+  // the read index never reaches the spare slot, which reads as zero
+  assign store[ENTRIES] = 65'd0;
 
   // output stage
   assign stage_next = bypass ? {push_last, push_data} : store[read_index];

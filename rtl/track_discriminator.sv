@@ -59,6 +59,8 @@ module track_discriminator (
   logic signed [23:0] step_sum;
   logic signed [43:0] product;
   logic signed [41:0] accumulator;
+  logic [2:0]         first_copy;
+  logic signed [41:0] kept;
   logic signed [41:0] accumulated;
 
   logic               push;
@@ -199,7 +201,19 @@ module track_discriminator (
 
   assign step_sum    = product_high + partial;
   assign product     = {product_high, product_low};
-  assign accumulated = (target_first ? 42'd0 : accumulator) + 42'(product);
+  assign accumulated = kept + 42'(product);
+
+  // The accumulator clears through registered copies of target_first, one per 14 bits, so that the op decode
+  // stays out of the add. op holds for the whole product, so the copy taken a step early is current.
+  always_ff @(posedge mac_gclk) begin
+    first_copy <= {3{target_first}};
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 42; bit_index++) begin
+      kept[bit_index] = accumulator[bit_index] && !first_copy[bit_index / 14];
+    end
+  end
 
   always_ff @(posedge mac_gclk) begin
     case (step)

@@ -113,3 +113,13 @@ includes them too.
      - 19,010
      - 64,367
      - first placement, ideal clocks; TNS includes two test-mode paths of the flow's constraints (place-1.rst)
+   * - synth-7
+     - synthesis
+     - -18.8
+     - -448.4
+     - n/a
+     - n/a
+     - n/a
+     - 17,614.4
+     - 56,307
+     - RTL timing fixes at the six worst causes, estimate +12 (synth-7.rst)
