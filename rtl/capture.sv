@@ -140,13 +140,15 @@ module capture (
 
   // samples after the newest one stay zero, for a word closed by tlast
   always_comb begin
-    word_data = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (2'(k) < round_position) begin
-        word_data[16*k +: 16] = pack[k];
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) == round_position) begin
+        word_data[16*k +: 16] = round_data;
+      end else if (k < 3 && 2'(k) < round_position) begin
+        word_data[16*k +: 16] = pack[k < 3 ? k : 0];
+      end else begin
+        word_data[16*k +: 16] = '0;
       end
     end
-    word_data[16*round_position +: 16] = round_data;
   end
 
   // write request
