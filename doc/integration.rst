@@ -31,7 +31,10 @@ Views
      - ``ivanhoe_tre.pins``
 
 Each timing model is written in a session with only its own corner loaded, from constraints without a driving
-cell on the clock ports, so that the fast model carries fast clock-to-output times.
+cell on the clock ports, so that the fast model carries fast clock-to-output times. The netlist holds no fill,
+decap or tap cells. ASAP7 has one set of extraction rules, so one SPEF serves both corners. The constraints
+source the port-budget helper of the sign-off installation, which references the port delays to the mean clock
+arrival at the block's registers.
 
 Clocks
 ------

@@ -58,3 +58,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains, their output gates and the test enables of inferred clock gates are added by the layout flow"
+
+[[rebuilt]]
+committed = "doc/ivanhoe_tre.pins"
+built = "build/views/ivanhoe_tre.pins"
