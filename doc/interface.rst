@@ -147,10 +147,14 @@ A reset of ``clk_core`` alone:
   edges after the core leaves it, so a request in the first ``clk_cfg`` cycles after a core reset is refused. A request already forwarded to the core is carried out
   by the core after it leaves reset, and then answered, so its effect and its answer agree.
 
+In ``shift`` (``test_mode`` high) the two-stage synchronizers are bypassed: the port stages follow the reset pin
+directly, and the rest of the domain follows it through the three tree stages, so a pin released before edge *e*
+lets the domain leave reset at edge *e* + 3.
+
 A reset of ``clk_cfg`` alone leaves the core running. A request that the core had already sampled is completed
 by the core, and only its answer is lost. The host must therefore read a register back to learn whether a write
-issued before a ``clk_cfg`` reset took effect. After the reset, ``cfg_ack`` is low, and a new request is
-accepted from the first cycle out of reset.
+issued before a ``clk_cfg`` reset took effect. After the reset, ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 until the next answer,
+and a new request is accepted from the first cycle out of reset.
 
 Modes
 -----
