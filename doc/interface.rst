@@ -148,8 +148,8 @@ A reset of ``clk_core`` alone:
   by the core after it leaves reset, and then answered, so its effect and its answer agree.
 
 In ``shift`` (``test_mode`` high) the two-stage synchronizers are bypassed: the port stages follow the reset pin
-directly, and the rest of the domain follows it through the three tree stages, so a pin released before edge *e*
-lets the domain leave reset at edge *e* + 3.
+directly, and the tree follows it without the synchronizer delay, so with the pin high before edge *e*
+the domain, port stages included, leaves reset at edge *e* + 2.
 
 A reset of ``clk_cfg`` alone leaves the core running. A request that the core had already sampled is completed
 by the core, and only its answer is lost. The host must therefore read a register back to learn whether a write
