@@ -49,3 +49,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/save_place.tcl
+
+# clock tree
+export TIMING_CONSTRAINTS = $(abspath $(FLOW_SCRIPTS)/../constraints/ivanhoe_tre.sdc)
+ifeq ($(CLOCK_TREE),htree)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+else
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
+endif
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# global route and antennas
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final.tcl

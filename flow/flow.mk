@@ -5,21 +5,24 @@ FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 FLOW_NETLIST ?= build/synth/ivanhoe_tre.v
 FLOW_SDC ?= constraints/ivanhoe_tre.sdc
 FLOW_CORES ?= 4
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivanhoe_tre/base
+FLOW_VARIANT ?= base
+CLOCK_TREE ?= htree
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivanhoe_tre/$(FLOW_VARIANT)
 
 # the platform sets its own list after the design's, so this one goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_TREE=$(CLOCK_TREE) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOORPLAN_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+ROUTE_STEPS = 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: floorplan place place-image check-floorplan $(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS))
+.PHONY: floorplan place place-image check-floorplan $(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS) $(ROUTE_STEPS))
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -39,7 +42,7 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 	$(place_image)
 
 # single steps, from the previous step's database
-$(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS)): flow-%:
+$(addprefix flow-,$(FLOORPLAN_STEPS) $(PLACE_STEPS) $(ROUTE_STEPS)): flow-%:
 	$(ORFS) do-$*
 
 # the router draws no pictures, so OpenROAD draws the placed DEF
@@ -62,3 +65,62 @@ endef
 check-floorplan:
 	$(call check_stage,floorplan,2_floorplan.def)
 	$(call check_stage,place,3_place.def)
+
+# clock tree, routing and the final layout
+# a variant other than base starts from the placement of base, so that trees and routes can be compared on one
+# placement.
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/base
+
+.PHONY: cts route final gds eco clock-report route-image
+
+cts:
+	if [ "$(FLOW_VARIANT)" != base ] && [ ! -e $(FLOW_RESULTS)/3_place.odb ]; then \
+		mkdir -p $(FLOW_RESULTS) && cp $(BASE_RESULTS)/3_place.odb $(BASE_RESULTS)/3_place.sdc $(FLOW_RESULTS)/; fi
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call route_image,$(FLOW_RESULTS),$(FLOW_VARIANT))
+
+gds:
+	$(ORFS) do-gds
+
+# clock insertion and skew at both corners, on the final DEF or on CLOCK_DEF, extracted afresh unless CLOCK_SPEF
+# names the parasitics
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_SPEF ?=
+CLOCK_REPORT = $(FLOW_REPORTS)/clock_$${corner}$(if $(CLOCK_SPEF),_spef).txt
+clock-report:
+	for corner in SS FF; do \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+			openroad -no_init -exit $(PROJECT_DIR)/scripts/clock_report.tcl > $(CLOCK_REPORT) 2>&1; status=$$?; \
+		grep -E '^(clk_|PASS|FAIL|[0-9]+ failures)' $(CLOCK_REPORT); \
+		[ $$status -eq 0 ] || failed=1; \
+	done; exit $${failed:-0}
+
+define route_image
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1)/6_final.def IMAGE_PNG=$(FLOW_WORK)/ivanhoe_tre_$(2)_routed.png \
+	IMAGE_RESOLUTION=0.4 IMAGE_SUPPLY=false IMAGE_WIRES=true \
+	openroad -no_init -exit $(FLOW_DIR)/image.tcl > $(FLOW_WORK)/route_image_$(2).log 2>&1
+endef
+
+route-image:
+	$(call route_image,$(FLOW_RESULTS),$(FLOW_VARIANT))
+
+# ECO on the routed layout of FLOW_VARIANT, kept as a variant of its own, with ECO_SETUP_MARGIN (ps) to aim for
+ECO_VARIANT ?= $(FLOW_VARIANT)-eco
+ECO_SETUP_MARGIN ?= 0
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/$(ECO_VARIANT)
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	for kind in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_eco_start.$$kind; done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(call route_image,$(ECO_RESULTS),$(ECO_VARIANT))
