@@ -329,7 +329,9 @@ time.
 
 Every SRAM has its signal pins on M4 along one vertical edge (the west edge in R0), so macros are placed in R0 or
 MY only, with the pin edge facing a channel of at least 8 um. Their other sides abut the core edge or another
-macro, or leave 14 um or more, because shorter rows get no taps.
+macro, or leave 14 um or more, because shorter rows get no taps. Banks stacked in one column stand 0.288 um (six
+M4 tracks) apart, a gap that holds no row: the lowest read pin of each bank lies 48 nm above its outline, and
+with the banks abutting its wire breaks the M4 spacing to the lower bank's obstruction.
 
 .. list-table::
    :header-rows: 1

@@ -69,8 +69,11 @@ if { [llength $replica] != 1 } {
 set capture_channel 12.0
 set bank_width [width_of [lindex $capture_banks 0]]
 set bank_height [height_of [lindex $capture_banks 0]]
+# Stacked banks stand six M4 tracks apart. The lowest read pin of a bank lies 48 nm above its outline, so with
+# the banks abutting its wire breaks the M4 spacing to the lower bank's obstruction (ten router markers, route-1).
+set stack_gap 0.288
 set upper_y [on_track [expr { $core_top - $bank_height }]]
-set lower_y [expr { $upper_y - $bank_height }]
+set lower_y [expr { $upper_y - $bank_height - $stack_gap }]
 set column_x [list $core_left]
 lappend column_x [expr { [lindex $column_x 0] + $bank_width + $capture_channel }]
 lappend column_x [expr { [lindex $column_x 1] + $bank_width }]
@@ -100,7 +103,7 @@ set small_height [height_of $replica]
 set score_x [expr { $core_right - $east_strip - $small_width }]
 set partial_x [expr { $score_x - $combiner_channel - $small_width }]
 set combiner_upper_y [on_track [expr { $core_top - $small_height }]]
-set combiner_lower_y [expr { $combiner_upper_y - $small_height }]
+set combiner_lower_y [expr { $combiner_upper_y - $small_height - $stack_gap }]
 set partial_banks [lsearch -all -inline -not -glob [lmap inst $combiner_banks { $inst getName }] *score*]
 set score_banks [lsearch -all -inline -glob [lmap inst $combiner_banks { $inst getName }] *score*]
 if { [llength $partial_banks] != 2 || [llength $score_banks] != 2 } {

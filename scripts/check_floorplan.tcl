@@ -155,7 +155,8 @@ proc clearance { inst side } {
   return $nearest
 }
 
-# pin sides face a channel of 8 um; other sides abut, stay within a row, or leave 14 um for tapped rows
+# pin sides face a channel of 8 um; other sides abut, leave a gap that holds no row, or leave 14 um for tapped rows
+# rows stop 1.08 um short of a macro, so a gap under two halos and a row holds no row
 foreach inst $macros {
   set sides [pin_sides $inst]
   foreach side { west east south north } {
@@ -164,9 +165,9 @@ foreach inst $macros {
       result [expr { $gap >= 8.0 }] [format "%s %s side has pins, channel %.2f um (8 um or more)" \
         [$inst getName] $side $gap]
     } else {
-      set abutting [expr { $side in { west east } ? 0.054 : 0.27 }]
+      set abutting [expr { $side in { west east } ? 0.054 : 2 * 1.08 + 0.27 }]
       result [expr { $gap >= 0 && ($gap < $abutting || $gap >= 14.0) }] \
-        [format "%s %s side, gap %.3f um (abutting or 14 um or more)" [$inst getName] $side $gap]
+        [format "%s %s side, gap %.3f um (abutting, no row, or 14 um or more)" [$inst getName] $side $gap]
     }
   }
 }
