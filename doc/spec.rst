@@ -305,27 +305,25 @@ Floorplan
 ---------
 
 Data enters at the north, flows east through the lanes and leaves at the east edge. The outline is a 1.5:1
-rectangle at 63% utilization of cells and macros, with a 1.08 um margin between die and core. It is derived from
-the synthesized netlist with every flop counted as its scan flop:
+rectangle at 63% utilization of cells and macros, with a 1.08 um margin between die and core. It was derived
+from the netlist of the RTL freeze (synth-8) with every flop counted as its scan flop, and is fixed in the
+floorplan settings from then on:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells with scan
-     - 9,902.7 um2
+   * - standard cells with scan (15,631 flops as scan flops)
+     - 10,154.3 um2
    * - macros (10 x 16.72 x 42 + 5 x 8.36 x 42)
      - 8,778.0 um2
    * - core area at 63%
-     - 29,651.9 um2
-   * - core, snapped to 519 rows of 0.27 um and 3,919 sites of 0.054 um
-     - 211.626 x 140.130 um
+     - 30,051.3 um2
+   * - core, snapped to 523 rows of 0.27 um and 3,941 sites of 0.054 um
+     - 212.814 x 141.210 um, 30,051.5 um2
    * - die
-     - 213.786 x 142.290 um, 30,419.6 um2
-
-The figures above are those of the trial netlist, and the outline is fixed at RTL freeze from the netlist of that
-time.
+     - 214.974 x 143.370 um, 30,820.8 um2 (1.499:1)
 
 Every SRAM has its signal pins on M4 along one vertical edge (the west edge in R0), so macros are placed in R0 or
 MY only, with the pin edge facing a channel of at least 8 um. Their other sides abut the core edge or another
@@ -341,28 +339,28 @@ with the banks abutting its wire breaks the M4 spacing to the lower bank's obstr
      - lower-left corner (um)
    * - capture banks 0 and 1
      - MY
-     - (1.080, 99.168), (1.080, 57.168)
+     - (1.080, 100.272), (1.080, 57.984)
    * - capture banks 2 and 3
      - R0
-     - (29.800, 99.168), (29.800, 57.168)
+     - (29.800, 100.272), (29.800, 57.984)
    * - capture banks 4 and 5
      - MY
-     - (46.520, 99.168), (46.520, 57.168)
+     - (46.520, 100.272), (46.520, 57.984)
    * - capture banks 6 and 7
      - R0
-     - (75.240, 99.168), (75.240, 57.168)
+     - (75.240, 100.272), (75.240, 57.984)
    * - capture banks 8 and 9
      - MY
-     - (91.960, 99.168), (91.960, 57.168)
+     - (91.960, 100.272), (91.960, 57.984)
    * - replica store
      - MY
-     - (122.688, 50.112)
+     - (122.688, 50.640)
    * - partial banks
      - MY
-     - (163.986, 99.168), (163.986, 57.168)
+     - (165.174, 100.272), (165.174, 57.984)
    * - score banks
      - R0
-     - (184.346, 99.168), (184.346, 57.168)
+     - (185.534, 100.272), (185.534, 57.984)
 
 The capture buffer fills the northwest as five columns of two banks, about 107.6 x 84 um. Mirrored columns abut
 back to back where no pins face each other, and every pin edge faces a 12 um channel that holds those banks'

@@ -32,7 +32,8 @@ proc new_net { name } {
 proc place_cell { master name x y input } {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [new_net $name]
+  # the net takes a name of its own, because a netlist reader refuses a cell and a net of one name
+  set output [new_net ${name}_out]
   [$inst findITerm Y] connect $output
   $inst setLocation [expr { round($x * $::units) }] [expr { round($y * $::units) }]
   $inst setPlacementStatus PLACED
@@ -211,8 +212,8 @@ foreach name $::hand_cells {
   if { [string match clock_sram_leaf_* $name] || [string match clock_tap_* $name] } {
     continue
   }
-  assign_ndr -ndr clock_trunk -net $name
-  set_dont_touch [get_nets $name]
+  assign_ndr -ndr clock_trunk -net ${name}_out
+  set_dont_touch [get_nets ${name}_out]
 }
 set_dont_touch [get_cells $::hand_cells]
 detailed_placement

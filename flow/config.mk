@@ -24,6 +24,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FLOORPLAN_UTILIZATION = 63
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 1.08
+# frozen outline: 212.814 x 141.210 um core, 214.974 x 143.370 um die
+export FLOORPLAN_ROWS = 523
+export FLOORPLAN_SITES = 3941
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl

@@ -43,8 +43,15 @@ foreach lib [$db getLibs] {
 set row_height [expr { double([$site getHeight]) / $units }]
 set site_width [expr { double([$site getWidth]) / $units }]
 set rows [expr { round(($die_height - 2.0 * $margin) / $row_height) }]
+set sites [expr { round($core_area / ($rows * $row_height) / $site_width) }]
+puts [format "outline: this netlist asks for %d rows and %d sites" $rows $sites]
+
+# the outline is frozen with the RTL, so later netlists keep it
+if { [info exists ::env(FLOORPLAN_ROWS)] } {
+  set rows $::env(FLOORPLAN_ROWS)
+  set sites $::env(FLOORPLAN_SITES)
+}
 set core_height [expr { $rows * $row_height }]
-set sites [expr { round($core_area / $core_height / $site_width) }]
 set core_width [expr { $sites * $site_width }]
 set die_width [expr { $core_width + 2.0 * $margin }]
 set die_height [expr { $core_height + 2.0 * $margin }]
