@@ -95,24 +95,22 @@ set_output_delay {*}$cfg_clock -max $register_budget $register_outputs
 set_output_delay {*}$cfg_clock -min 0 $register_outputs
 
 # scan and test ports
-# In shift and in the flow a scan port takes a fifth of its chain's clock period, which is the 2.0 ns budget of
-# shift. Chain 15 holds the clk_cfg flops and the other chains the clk_core flops. In sign-off's func the scan
-# ports are idle (scan_in reaches no live pin and scan_out is held at 0), so they get no budget there.
+# A scan port takes a fifth of its chain's clock period, which is the 2.0 ns budget of shift. Chain 15 holds the
+# clk_cfg flops and the other chains the clk_core flops. In func scan_in still reaches the scan inputs of the first
+# flops, so it keeps the same fifth there.
 set cfg_chains {15}
-if {$mode eq "shift" || !$held_controls} {
-    foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-        if {$chain in $cfg_chains} {
-            set chain_clock $cfg_clock
-            set scan_budget [expr {0.2 * $cfg_period}]
-        } else {
-            set chain_clock $core_clock
-            set scan_budget [expr {0.2 * $core_period}]
-        }
-        set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
-        set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    if {$chain in $cfg_chains} {
+        set chain_clock $cfg_clock
+        set scan_budget [expr {0.2 * $cfg_period}]
+    } else {
+        set chain_clock $core_clock
+        set scan_budget [expr {0.2 * $core_period}]
     }
+    set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # scan_en is free only in the flow, where it takes the same fifth

@@ -53,6 +53,8 @@ proc port_net { name } {
 
 set test_mode [port_net test_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core [[ord::get_db_block] getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 # cut each domain into horizontal bands of equal count, one chain to a band
@@ -108,15 +110,25 @@ dict for { domain flops } $domains {
         odb::dbNet_destroy $old_net
       }
     }
-    set out_net [odb::dbNet_create $block "scan_out_net\[$chain\]"]
+    # names without brackets, because the DEF and the SPEF escape a bracket in a scalar name differently
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $scan_out connect $out_net
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate\[$chain\]"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $gated_net
     lassign [location_of [lindex $order end]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+
+    # a buffer at the port, as at every other output
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [expr { max([$pin_box xMin], [$core xMin]) }] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
 
     puts $report [format "chain %2d %-10s %5d flops  first %s  last %s" $chain $domain [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]

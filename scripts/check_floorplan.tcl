@@ -403,8 +403,11 @@ if { $stage == "place" } {
     set domains [lsort -unique [lmap inst $members { clock_port $inst }]]
     set last [lindex $members end]
 
-    # scan_out comes from the last flop through one gate with test_mode
+    # scan_out comes from the last flop through one gate with test_mode, and buffers
     set gate [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    while { $gate != "" && [string match *dbITerm $gate] && [string match BUF* [[[$gate getInst] getMaster] getName]] } {
+      set gate [driver_of [[[$gate getInst] findITerm A] getNet]]
+    }
     set closed 0
     if { $gate != "" && [string match *dbITerm $gate] && [llength $members] > 0 } {
       foreach input [[$gate getInst] getITerms] {
