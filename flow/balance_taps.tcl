@@ -50,6 +50,7 @@ proc tap_latencies { } {
 # a tap tree that comes out early gets a buffer ahead of its tap, one at a time, until the four mean latencies
 # lie within 15 ps, three quarters of what one buffer adds. The tree builder balances each tap on its own, so this
 # is the only link between them.
+set balance_window [expr { [info exists ::env(TAP_BALANCE_PS)] ? $::env(TAP_BALANCE_PS) : 15.0 }]
 for { set round 1 } { $round <= 4 } { incr round } {
   set means [tap_latencies]
   set ranked [lsort -real -stride 2 -index 1 $means]
@@ -57,7 +58,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   set late_mean [lindex $ranked end]
   puts [format "balance taps: round %d, means %s" $round \
     [join [lmap { tap mean } $means { format "%s %.1f" $tap $mean }] ", "]]
-  if { $late_mean - $early_mean < 15.0 } {
+  if { $late_mean - $early_mean < $balance_window } {
     break
   }
   set tap [[ord::get_db_block] findInst clock_tap_$early_tap]

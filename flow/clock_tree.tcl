@@ -174,6 +174,47 @@ lassign [list [expr { $::center_x / $::units }] [expr { $::center_y / $::units }
 lassign [list [expr { $arm_x / $::units }] [expr { $arm_y / $::units }]] dx dy
 puts [format "clock tree: %d sinks, centre %.1f %.1f um, arms %.1f %.1f um" [llength $sinks] $cx $cy $dx $dy]
 
+# a tap point that falls on a macro moves to the nearest free spot beside it, because the legalizer would
+# otherwise push the tap buffer out to wherever a row has room and lengthen that quadrant's tree
+proc inside_macro { x y halo } {
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { $x > [$box xMin] / double($::units) - $halo && $x < [$box xMax] / double($::units) + $halo &&
+           $y > [$box yMin] / double($::units) - $halo && $y < [$box yMax] / double($::units) + $halo } {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+proc clear_of_macros { x y } {
+  set halo 1.5
+  set box [inside_macro $x $y $halo]
+  if { $box == "" } {
+    return [list $x $y]
+  }
+  set best ""
+  foreach candidate [list [list [expr { [$box xMin] / double($::units) - $halo }] $y] \
+                          [list [expr { [$box xMax] / double($::units) + $halo }] $y] \
+                          [list $x [expr { [$box yMin] / double($::units) - $halo }]] \
+                          [list $x [expr { [$box yMax] / double($::units) + $halo }]]] {
+    lassign $candidate cx cy
+    if { [inside_macro $cx $cy [expr { $halo - 0.01 }]] != "" } {
+      continue
+    }
+    set distance [expr { hypot($cx - $x, $cy - $y) }]
+    if { $best == "" || $distance < [lindex $best 2] } {
+      set best [list $cx $cy $distance]
+    }
+  }
+  if { $best == "" } {
+    return [list $x $y]
+  }
+  return [lrange $best 0 1]
+}
+
 # trunk east along the south edge from the clock pin to below the centre
 set pin_x [expr { double([[[lindex [[$::block findBTerm clk_core] getBPins] 0] getBBox] xMin]) / $::units }]
 set trunk_y [expr { double([$core yMin]) / $::units + 0.5 }]
@@ -189,8 +230,9 @@ set tap_nets {}
 foreach side { w e } sign { -1 1 } {
   set bar_net [place_cell $::tree_buffer clock_htree_$side [expr { $cx + $sign * $dx }] $cy $trunk_net]
   foreach level { s n } vertical { -1 1 } {
-    set tap_net [place_cell $::tree_buffer clock_tap_$level$side [expr { $cx + $sign * $dx }] \
-      [expr { $cy + $vertical * $dy }] $bar_net]
+    lassign [clear_of_macros [expr { $cx + $sign * $dx }] [expr { $cy + $vertical * $dy }]] tap_x tap_y
+    puts [format "clock tree: tap %s%s at %.1f %.1f um" $level $side $tap_x $tap_y]
+    set tap_net [place_cell $::tree_buffer clock_tap_$level$side $tap_x $tap_y $bar_net]
     dict set tap_nets $level$side $tap_net
   }
 }
