@@ -23,13 +23,22 @@ SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: ci-function check-netlist reset-sim ci-flow ci-early check-placed
+ci: ci-function check-netlist reset-sim ci-flow ci-early check-placed ci-layout ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/function
 
 ci-flow: build/synth/ivanhoe_tre.v
-	$(MAKE) floorplan place check-floorplan
+	$(MAKE) floorplan place check-floorplan cts route final
+
+# the routed database against the router's markers and slack, and sign-off's placement, macro, grid and
+# routing checks, which find illegal macros, unconnected supplies and unrouted nets
+ci-layout:
+	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out build/signoff/layout
+
+ci-equiv:
+	$(MAKE) final-equiv
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
@@ -51,3 +60,24 @@ path-groups:
 # the IR feed points follow the M7 straps of the floorplan
 ir-sources:
 	python3 scripts/ir_sources.py $(PLACED_DEF)
+
+# sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own scripts
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: signoff signoff-own
+signoff: build/synth/ivanhoe_tre.v
+	$(MAKE) floorplan place check-floorplan cts route final views
+	-signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; tail -n 30 build/signoff.log
+	$(MAKE) -k signoff-own
+
+signoff-own: check-netlist reset-sim final-equiv
+	python3 scripts/vt_mix.py $(FINAL_DEF)
+	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
+	SCAN_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/scan_clock_gates.tcl
+	$(MAKE) scan-sim SCAN_DEF=$(FINAL_DEF)
+	for corner in slow fast; do \
+	    PATH_GROUPS_DEF=$(FINAL_DEF) PATH_GROUPS_SPEF=$(FINAL_SPEF) PATH_GROUPS_CORNER=$$corner \
+	        openroad -no_init -exit scripts/path_groups.tcl || exit 1; \
+	done
+	$(MAKE) clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
