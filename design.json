@@ -64,7 +64,8 @@
       "+test=w1000",
       "+test=fullscale",
       "+test=tracking",
-      "+test=capture"
+      "+test=capture",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

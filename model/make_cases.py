@@ -243,6 +243,165 @@ def check_ties(case, result):
     return "four peaks tie"
 
 
+def lane_cases(waves, replicas):
+    # Case c puts four symbols on lanes c, c + 8, c + 16 and c + 24, so that over the eight cases every lane
+    # holds one of the four reported peaks. Overlapping symbols interfere, so the phases are drawn again
+    # until the four symbols are the four peaks.
+    cases = []
+    words = pack_replicas(replicas)
+    for c in range(8):
+        nco = 0x051EB8 * (c + 1) % model.PHASE_MODULUS
+        offsets = [c, c + 16, c + 40, c + 56]
+        check = check_lanes(offsets)
+        for seed in range(3200 + 16 * c, 3216 + 16 * c):
+            rng = np.random.default_rng(seed)
+            ssbs = [Ssb(float(o), 1.0, frequency(nco, (0, 1, -1)[(c + j) % 3]), rng.uniform(0, 2 * np.pi))
+                    for j, o in enumerate(offsets)]
+            beats = slot_beats([pack_tdata(*make_burst(rng, waves[c % 4], ssbs, snr_db=20.0))])
+            case = Case(f"lanes_{c}", 64, 1, c % 4, 0, nco, 0, beats=beats, replica_words=words, check=check)
+            if accepted(case):
+                break
+        cases.append(case)
+    return cases
+
+
+def accepted(case):
+    try:
+        case.check(case, model.run(case.registers(), case.replica_words, case.beats))
+    except AssertionError:
+        return False
+    return True
+
+
+def check_lanes(offsets):
+    def check(case, result):
+        found = sorted(p[0] for p in result.peaks)
+        if found != sorted(offsets):
+            raise AssertionError(f"{case.name}: peaks at offsets {found}, expected {sorted(offsets)}")
+        lanes = sorted(o % LANES for o in offsets)
+        return f"peaks on lanes {', '.join(str(lane) for lane in lanes)}"
+    return check
+
+
+# derotator rounding
+
+def derotation_sums(xi, xq, freq):
+    m = np.arange(len(xi), dtype=np.int64)
+    a = ((freq * m) % model.PHASE_MODULUS) >> 14
+    s = model.SINE[a]
+    c = model.COSINE[a]
+    return xi * c + xq * s, xq * c - xi * s, a
+
+
+def rounding_moves(value, step):
+    return model.rhe(value + step, 9) != model.rhe(value, 9)
+
+
+def rounding_case(waves, replicas):
+    # Every sample is moved by up to 24 LSB to the nearest point where the I or the Q sum of the derotator sits
+    # at the half-way point of the rounding by 512, so that an error of one unit in either sum changes the sample.
+    # The symbol at 32 puts the peak on lanes 0 to 2 of the second group, whose first segment comes from the
+    # shadow path, and the NCO keeps the sine negative over most of those samples.
+    nco = 0x041893
+    for seed in range(512, 544):
+        case = Case("rounding", 64, 1, 2, 0, nco, 0, beats=slot_beats([rounded_burst(waves[2], nco, seed)]),
+                    replica_words=pack_replicas(replicas), check=check_rounding)
+        if accepted(case):
+            break
+    return case
+
+
+def rounded_burst(wave, nco, seed):
+    rng = np.random.default_rng(seed)
+    count = 64 + 255
+    m = np.arange(count)
+    t = m - 32
+    inside = (t >= 0) & (t < model.TAPS)
+    z = np.zeros(count, dtype=complex)
+    z[inside] = wave.at(t[inside]) * np.exp(2j * np.pi * nco / model.PHASE_MODULUS * m[inside] + 0.4j)
+    z += 0.1 * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    z *= 64.0 / max(np.abs(z.real).max(), np.abs(z.imag).max())
+
+    span = np.arange(-24, 25)
+    grid_i, grid_q = np.meshgrid(span, span, indexing="ij")
+    xi = np.zeros(model.SLOT_SAMPLES, dtype=np.int64)
+    xq = np.zeros(model.SLOT_SAMPLES, dtype=np.int64)
+    for n in range(count):
+        ci = np.clip(int(round(z[n].real)) + grid_i, -90, 90).ravel()
+        cq = np.clip(int(round(z[n].imag)) + grid_q, -90, 90).ravel()
+        a = ((nco * n) % model.PHASE_MODULUS) >> 14
+        sum_i = ci * model.COSINE[a] + cq * model.SINE[a]
+        sum_q = cq * model.COSINE[a] - ci * model.SINE[a]
+        step = 1 if (n // 2) % 2 == 0 else -1
+        hit_i = rounding_moves(sum_i, step)
+        hit_q = rounding_moves(sum_q, step)
+        prefer_q = n % 2 == 0
+        weight = 2 * (hit_q if prefer_q else hit_i) + (hit_i if prefer_q else hit_q)
+        distance = (ci - z[n].real) ** 2 + (cq - z[n].imag) ** 2
+        best = np.lexsort((distance, -weight))[0]
+        xi[n], xq[n] = ci[best], cq[best]
+    return pack_tdata(16 * xi, 16 * xq)
+
+
+def perturbed_peaks(case, result, delta):
+    # delta(pass base, sample indices, sum_i, sum_q, table index) gives the errors added to the sums of one pass
+    cfg = result.config
+    ci, cq = model.replica_taps(case.replica_words, cfg.replica)
+    xi, xq = model.burst_samples(np.asarray(case.beats), cfg, 0)
+    sum_i, sum_q, a = derotation_sums(xi, xq, cfg.nco_freq)
+    m = np.arange(len(xi))
+    power = []
+    for base in range(0, cfg.window, LANES):
+        error_i, error_q = delta(base, m, sum_i, sum_q, a)
+        yi = np.where(m < cfg.window + 255, model.sat8(model.rhe(sum_i + error_i, 9)), 0)
+        yq = np.where(m < cfg.window + 255, model.sat8(model.rhe(sum_q + error_q, 9)), 0)
+        offsets = np.arange(base, min(base + LANES, cfg.window))
+        power.append(model.dft(model.correlate(yi, yq, ci, cq, offsets))[1])
+    return model.find_peaks(np.concatenate(power))
+
+
+def check_rounding(case, result):
+    cfg = result.config
+    xi, xq = model.burst_samples(np.asarray(case.beats), cfg, 0)
+    sum_i, sum_q, a = derotation_sums(xi, xq, cfg.nco_freq)
+    count = cfg.window + 255
+    m = np.arange(len(xi))
+    live = m < count
+    shadow = live & (m < -(-cfg.window // LANES) * LANES)
+    sine_negative = a >= 512
+    cosine_negative = (a >= 256) & (a < 768)
+    lines = []
+    for path, where in (("main", live & (m >= LANES)), ("shadow", shadow)):
+        for name, value in (("I", sum_i), ("Q", sum_q)):
+            near = where & (np.abs(value % 512 - 256) <= 1)
+            up = where & rounding_moves(value, 1)
+            down = where & rounding_moves(value, -1)
+            counts = [int(np.count_nonzero(x)) for x in (near, near & sine_negative, near & cosine_negative,
+                                                          up, down)]
+            if min(counts) < 4:
+                raise AssertionError(f"rounding: too few {path} {name} sums at the half-way point {counts}")
+            lines.append(f"{path} {name} {counts[0]} ({counts[1]} sine < 0, {counts[2]} cosine < 0, "
+                         f"{counts[3]} move up, {counts[4]} move down)")
+
+    def shadow_q_carry(base, index, s_i, s_q, table):
+        in_shadow = (index >= base) & (index < base + LANES)
+        return 0, np.where(in_shadow & (table >= 512), 1, 0)
+
+    def every_sum(step):
+        def delta(base, index, s_i, s_q, table):
+            return step, step
+        return delta
+
+    if perturbed_peaks(case, result, every_sum(0)) != result.peaks:
+        raise AssertionError("rounding: the passes computed one by one do not give the model's peaks")
+    changes = {"shadow Q carry while sine < 0": shadow_q_carry, "every sum + 1": every_sum(1),
+               "every sum - 1": every_sum(-1)}
+    for label, delta in changes.items():
+        if perturbed_peaks(case, result, delta) == result.peaks:
+            raise AssertionError(f"rounding: the peaks do not change under '{label}'")
+    return "half-way sums: " + "; ".join(lines) + "; the peaks change under " + ", ".join(changes)
+
+
 # output
 
 def write_hex(path, values, digits):
@@ -269,7 +428,8 @@ def main():
     waves, replicas = standard_replicas()
     cases = (wide_window_cases(waves, replicas) + [four_burst_case(waves, replicas),
              odd_window_case(waves, replicas), full_scale_case(waves, replicas),
-             tracking_case(waves, replicas), small_case(waves, replicas), ties_case(waves, replicas)])
+             tracking_case(waves, replicas), small_case(waves, replicas), ties_case(waves, replicas)]
+             + lane_cases(waves, replicas) + [rounding_case(waves, replicas)])
 
     failures = 0
     for case in cases:

@@ -16,6 +16,7 @@ module cfg_master
 
   longint edges = 0;
   longint ack_core_edge = 0;
+  longint ack_edge = 0;
   bit     busy = 1'b0;
 
   initial begin
@@ -28,6 +29,14 @@ module cfg_master
   always @(posedge clk) begin
     edges <= edges + 1;
   end
+
+  // drive the port directly, for a host that changes its lines while the port is in reset
+  task automatic present(input bit request, input bit write, input logic [15:0] address, input logic [31:0] data);
+    cfg_req   <= request;
+    cfg_we    <= write;
+    cfg_addr  <= address;
+    cfg_wdata <= data;
+  endtask
 
   // Raise the request on the current edge when immediate is set, so that a caller that has just
   // seen a chosen edge can place it in that cycle. With align set it waits for a clk_cfg edge whose
@@ -69,6 +78,7 @@ module cfg_master
       if (waited > 400) bench_fail($sformatf("register port: no acknowledge for address 0x%04h", address));
     end while (!cfg_ack);
     ack_core_edge = core_edges;
+    ack_edge = edges;
     error = cfg_err;
     read_data = cfg_rdata;
     if ((write || error) && cfg_rdata != 0) begin

@@ -21,6 +21,8 @@ module ivanhoe_tre_tb;
   logic        cfg_err;
   logic [31:0] cfg_rdata;
   logic [15:0] scan_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
 
   longint core_edges = 0;
 
@@ -45,8 +47,8 @@ module ivanhoe_tre_tb;
     .cfg_rdata  (cfg_rdata),
     .scan_in    (16'h0000),
     .scan_out   (scan_out),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0)
+    .scan_en    (scan_en),
+    .test_mode  (test_mode)
   );
 
   cfg_master u_cfg (
@@ -113,7 +115,7 @@ module ivanhoe_tre_tb;
 
   // scan outputs are 0 in func
   always @(posedge clk_core) begin
-    if (u_res.checking && scan_out !== 16'h0000) bench_fail($sformatf("scan_out 0x%04h in func", scan_out));
+    if (u_res.checking && !test_mode && scan_out !== 16'h0000) bench_fail($sformatf("scan_out 0x%04h in func", scan_out));
   end
 
   // watchdog
@@ -312,13 +314,15 @@ module ivanhoe_tre_tb;
   longint start_ack_edge;
   int     start_seq;
 
-  task automatic start_acquisition();
+  task automatic start_acquisition(input string what = "");
     bit error;
     bit aborted;
     logic [31:0] read_data;
     u_cap.expect_feed(lanes, case_bursts, case_window, case_base[0], case_base[1], case_base[2], case_base[3]);
     u_cfg.access(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, error, read_data, aborted);
-    if (error || aborted) bench_fail($sformatf("START of case %s refused", case_name));
+    if (error || aborted) begin
+      bench_fail(what == "" ? $sformatf("START of case %s refused", case_name) : {what, ": START refused"});
+    end
     start_ack_edge = u_cfg.ack_core_edge;
     start_seq = seq;
     seq = (seq + 1) % 256;
@@ -657,6 +661,29 @@ module ivanhoe_tre_tb;
     run_case(cycles);
   endtask
 
+  // cfg_ack, cfg_err and cfg_rdata stay 0 from the fifth clk_cfg edge of a reset until the next request
+  bit cfg_quiet = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_quiet) begin
+      if (cfg_req) begin
+        cfg_quiet = 1'b0;
+      end else if (cfg_ack !== 1'b0 || cfg_err !== 1'b0 || cfg_rdata !== 32'h0) begin
+        bench_fail($sformatf("after a clk_cfg reset: cfg_ack %0b, cfg_err %0b, cfg_rdata 0x%08h before a new request",
+                             cfg_ack, cfg_err, cfg_rdata));
+      end
+    end
+  end
+
+  task automatic quiet_from_fifth_edge();
+    repeat (4) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b0) bench_fail("cfg_ack high during the clk_cfg reset");
+    end
+    @(negedge clk_cfg);
+    cfg_quiet = 1'b1;
+  endtask
+
   // drop rst_cfg_n some clk_cfg edges into a write and read the register back after the reset
   task automatic cfg_reset_in_write(input logic [15:0] address, input logic [31:0] value, input int delay,
                                     input bit may_take_effect);
@@ -677,7 +704,8 @@ module ivanhoe_tre_tb;
       end
     join
     if (!aborted) bench_fail($sformatf("write to 0x%04h finished previous the clk_cfg reset", address));
-    repeat (6) begin
+    quiet_from_fifth_edge();
+    repeat (2) begin
       @(posedge clk_cfg);
       if (cfg_ack !== 1'b0) bench_fail("cfg_ack high during the clk_cfg reset");
     end
@@ -698,6 +726,125 @@ module ivanhoe_tre_tb;
              after === value ? string'("took effect") : string'("had no effect"));
   endtask
 
+  // A reset after the write was forwarded, with the host putting another write on the port during the reset.
+  // The register must end with its old or the written value, and the other register must not change.
+  task automatic cfg_reset_after_forward(input logic [15:0] address, input logic [15:0] other, input int delay);
+    logic [31:0] previous;
+    logic [31:0] other_previous;
+    logic [31:0] value;
+    logic [31:0] after;
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    longint release_edge;
+    value = 32'h0013_5700 + delay;
+    reg_read(address, previous);
+    reg_read(other, other_previous);
+    fork
+      u_cfg.access(1'b1, address, value, 1'b0, 1'b0, error, read_data, aborted);
+      begin
+        @(posedge cfg_req);
+        repeat (delay) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+      end
+    join
+    if (!aborted) bench_fail($sformatf("write to 0x%04h finished previous the clk_cfg reset", address));
+    for (int edge_count = 0; edge_count < 6; edge_count++) begin
+      @(negedge clk_cfg);
+      u_cfg.present(1'b0, edge_count % 2 == 0, edge_count < 3 ? address : other, 32'h00AC_E000 + edge_count);
+    end
+    rst_cfg_n = 1'b1;
+    release_edge = u_cfg.edges + 1;
+    while (u_cfg.edges < release_edge + 3) @(posedge clk_cfg);
+    u_cfg.access(1'b0, address, '0, 1'b0, 1'b1, error, after, aborted);
+    if (error || aborted) bench_fail("read in the first cycle after the clk_cfg reset not carried out");
+    if (after !== previous && after !== value) begin
+      bench_fail($sformatf("register 0x%04h reads 0x%08h after a forwarded write of 0x%08h and a clk_cfg reset %0d edges in (was 0x%08h)",
+                           address, after, value, delay, previous));
+    end
+    reg_expect(other, other_previous, "register not written, after a clk_cfg reset with its address on the port");
+    $display("forwarded write to 0x%04h cut %0d clk_cfg edges in: %s", address, delay,
+             after === value ? string'("took effect") : string'("had no effect"));
+  endtask
+
+  // a clk_cfg reset with no request in flight
+  task automatic cfg_reset_idle();
+    longint release_edge;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    quiet_from_fifth_edge();
+    repeat (2) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    release_edge = u_cfg.edges + 1;
+    while (u_cfg.edges < release_edge + 8) @(posedge clk_cfg);
+    if (!cfg_quiet) bench_fail("request raised during the check after a clk_cfg reset");
+  endtask
+
+  // shift: both clocks at 100 MHz, the synchronizers bypassed
+  task automatic enter_shift();
+    @(negedge clk_cfg);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_half_ns = 5.0;
+    cfg_half_ns = 5.0;
+    repeat (8) @(posedge clk_cfg);
+  endtask
+
+  task automatic leave_shift();
+    @(negedge clk_cfg);
+    core_half_ns = core_ps / 2000.0;
+    cfg_half_ns = cfg_ps / 2000.0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+  endtask
+
+  // Raises a read of ID in the cycle after the given number of clk_cfg edges and returns the edges to its
+  // acknowledge. The request is raised on a falling edge, so that it is first sampled by the next rising one.
+  task automatic timed_read(input int raise_edge, output longint latency);
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    longint raised;
+    repeat (raise_edge) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b0) bench_fail("cfg_ack high before a request in shift");
+    end
+    @(negedge clk_cfg);
+    raised = u_cfg.edges;
+    u_cfg.access(1'b0, REG_ID, '0, 1'b0, 1'b1, error, read_data, aborted);
+    if (aborted) bench_fail("read in shift cut by a reset");
+    latency = u_cfg.ack_edge - raised;
+  endtask
+
+  // With the pin high before edge e the register port leaves reset at edge e + 2, so a request raised in cycle
+  // e + 2 is answered as fast as one raised at any other time, and one raised in cycle e + 1 an edge later.
+  task automatic run_shift_reset();
+    longint latency;
+    longint after_reset;
+    enter_shift();
+    timed_read(1, latency);
+    for (int early = 0; early < 2; early++) begin
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b0;
+      repeat (6) begin
+        @(posedge clk_cfg);
+        if (cfg_ack !== 1'b0) bench_fail("cfg_ack high during a clk_cfg reset in shift");
+      end
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+      timed_read(3 - early, after_reset);
+      if (after_reset != latency + early) begin
+        bench_fail($sformatf("read raised in cycle e + %0d after a clk_cfg reset in shift acknowledged after %0d edges, expected %0d",
+                             2 - early, after_reset, latency + early));
+      end
+    end
+    $display("shift: read acknowledged after %0d clk_cfg edges, also from cycle e + 2 after a reset", latency);
+    leave_shift();
+  endtask
+
   task automatic run_reset_cfg();
     longint cycles;
     prepare_case("small");
@@ -711,6 +858,21 @@ module ivanhoe_tre_tb;
     finish_acquisition(cycles);
     check_idle_after(u_cap.stalls, case_expect[6]);
     $display("case %s: %0d cycles across four clk_cfg resets", case_name, cycles);
+
+    // forwarded writes, with the reset placed over the next clk_cfg cycles
+    for (int delay = 2; delay <= 6; delay++) begin
+      cfg_reset_after_forward(REG_NCO_FREQ, REG_EXPECTED, delay);
+      cfg_reset_after_forward(REG_LOCK_THR, REG_TRACK_GAIN, delay);
+    end
+
+    // answers cleared by a reset
+    reg_refused(1'b0, 16'h000C, '0, "read of an unlisted address");
+    cfg_reset_idle();
+    reg_expect(REG_ID, {24'h1A7E01, 8'(lanes)}, "ID after a clk_cfg reset");
+    cfg_reset_idle();
+    reg_expect(REG_ID, {24'h1A7E01, 8'(lanes)}, "ID after a second clk_cfg reset");
+
+    run_shift_reset();
   endtask
 
   function automatic logic [31:0] window_field(input logic [31:0] acq, input int window, input int iters);
@@ -736,7 +898,7 @@ module ivanhoe_tre_tb;
     bit last;
     longint taken_at;
     logic [63:0] expected;
-    start_acquisition();
+    start_acquisition(what);
     expected = {4'h1, 8'(start_seq), acq[1:0], acq[3:2], acq[15:8], acq[27:16], 4'h0, case_regs[1][23:0]};
     next_beat(4000, data, last, taken_at);
     if (data !== expected) bench_fail($sformatf("%s: start beat 0x%016h, expected 0x%016h", what, data, expected));
@@ -799,6 +961,17 @@ module ivanhoe_tre_tb;
     reg_write(REG_ACQ_CFG, window_field(acq, 3, 1) & ~32'h3);
     reg_write(REG_BURST_BASE0 + 3, 4095);
     expect_start("TRACK_ITERS 1 with WINDOW 3, slot 3 unselected", window_field(acq, 3, 1) & ~32'h3);
+
+    // each of four selected slots alone at the end of the buffer
+    reg_write(REG_ACQ_CFG, (window_field(acq, 8, 0) & ~32'h3) | 32'h3);
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int b = 0; b < 4; b++) reg_write(REG_BURST_BASE0 + b, 576 * b);
+      reg_write(REG_BURST_BASE0 + slot, BUFFER_WORDS - slot_words(8) + 1);
+      expect_no_start($sformatf("burst slot %0d of four ending one word beyond the buffer", slot));
+      reg_write(REG_BURST_BASE0 + slot, BUFFER_WORDS - slot_words(8));
+      expect_start($sformatf("burst slot %0d of four ending on the last word", slot),
+                   (window_field(acq, 8, 0) & ~32'h3) | 32'h3);
+    end
     program_case();
 
     // capture slot rules while idle
@@ -990,6 +1163,25 @@ module ivanhoe_tre_tb;
     run_case(cycles);
   endtask
 
+  task automatic run_derotation();
+    run_single("fullscale");
+    run_single("rounding");
+  endtask
+
+  // every lane must hold a reported peak in one of the cases
+  task automatic run_lanes();
+    longint cycles;
+    bit     peak_lane[int];
+    for (int c = 0; c < 8; c++) begin
+      prepare_case($sformatf("lanes_%0d", c));
+      run_case(cycles);
+      for (int i = 2; i <= 5; i++) peak_lane[int'(case_expect[i][42:32]) % lanes] = 1'b1;
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (!peak_lane.exists(lane)) bench_fail($sformatf("no case has a peak on lane %0d", lane));
+    end
+  endtask
+
   task automatic run_tracking();
     longint cycles;
     prepare_case("tracking");
@@ -1110,7 +1302,8 @@ module ivanhoe_tre_tb;
       "refused":      run_refused();
       "backpressure": run_backpressure();
       "w1000":        run_w1000();
-      "fullscale":    run_single("fullscale");
+      "fullscale":    run_derotation();
+      "lanes":        run_lanes();
       "tracking":     run_tracking();
       "capture":      run_capture();
       default:        bench_fail($sformatf("unknown test %s", test_name));
