@@ -153,7 +153,7 @@ the domain, port stages included, leaves reset at edge *e* + 2.
 
 A reset of ``clk_cfg`` alone leaves the core running. A request that the core had already sampled is completed
 by the core, and only its answer is lost. The host must therefore read a register back to learn whether a write
-issued before a ``clk_cfg`` reset took effect. After the reset, ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 until the next answer,
+issued before a ``clk_cfg`` reset took effect. After the reset, ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 until the next answer (in ``func``),
 and a new request is accepted from the first cycle out of reset.
 
 Modes

@@ -422,7 +422,9 @@ this specification and the interface document, and compares every record with th
    * - ``w1000``
      - a window that is not a multiple of ``LANES``, with a capture after the slot
    * - ``fullscale``
-     - derotation saturation
+     - derotation saturation, and derotator sums on the rounding boundary
+   * - ``lanes``
+     - a top peak on every lane
    * - ``tracking``
      - loop convergence, lock and drift
    * - ``capture``
