@@ -81,3 +81,9 @@ signoff-own: check-netlist reset-sim final-equiv
 	        openroad -no_init -exit scripts/path_groups.tcl || exit 1; \
 	done
 	$(MAKE) clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
+
+# the README's layout picture, from the final DEF
+.PHONY: layout-picture
+layout-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=0.55 \
+	    IMAGE_SUPPLY=false IMAGE_WIRES=true openroad -no_init -exit flow/image.tcl > build/layout_picture.log 2>&1
