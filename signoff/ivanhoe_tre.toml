@@ -15,6 +15,13 @@ sdc = ["constraints/ivanhoe_tre.sdc"]
 name = "shift"
 sdc = ["constraints/ivanhoe_tre.sdc"]
 
+# the specification gives scan ports a budget in shift only; in func they keep a fifth of their chain's period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1418]
+output_ns = [0.0, 0.1418]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -62,3 +69,8 @@ reason = "scan chains, their output gates and the test enables of inferred clock
 [[rebuilt]]
 committed = "doc/ivanhoe_tre.pins"
 built = "build/views/ivanhoe_tre.pins"
+
+[[allow]]
+what = "unread_input"
+names = ["cap_tdata[12]", "cap_tdata[13]", "cap_tdata[14]", "cap_tdata[15]", "cap_tdata[28]", "cap_tdata[29]", "cap_tdata[30]", "cap_tdata[31]"]
+reason = "bits 15:12 and 31:28 of a capture beat carry no part of the 12-bit I and Q samples, and are ignored"

@@ -782,11 +782,12 @@ module ivanhoe_tre_tb;
     if (!cfg_quiet) bench_fail("request raised during the check after a clk_cfg reset");
   endtask
 
-  // shift: both clocks at 100 MHz, the synchronizers bypassed
+  // test mode with the shift clock: both clocks at 100 MHz, the synchronizers bypassed
+  // scan_en stays low, because with scan inserted a high scan_en shifts every flop and the register port no longer
+  // answers; test_mode alone selects the reset bypass
   task automatic enter_shift();
     @(negedge clk_cfg);
     test_mode = 1'b1;
-    scan_en = 1'b1;
     core_half_ns = 5.0;
     cfg_half_ns = 5.0;
     repeat (8) @(posedge clk_cfg);
@@ -797,7 +798,6 @@ module ivanhoe_tre_tb;
     core_half_ns = core_ps / 2000.0;
     cfg_half_ns = cfg_ps / 2000.0;
     test_mode = 1'b0;
-    scan_en = 1'b0;
     repeat (4) @(posedge clk_cfg);
   endtask
 
