@@ -8,14 +8,14 @@ from pathlib import Path
 # metric, stage file, the row key that may hold a miss open, and the test of a pass
 # Slack is judged on the final database only: placement and global routing run with estimated wires.
 CHECKS = [
-    ("global route antenna nets", "5_1_grt", "globalroute__antenna__violating__nets", "flow:grt:antenna", lambda v: v == 0),
-    ("router violations", "5_2_route", "detailedroute__route__drc_errors", "flow:route:drc", lambda v: v == 0),
-    ("router antenna nets", "5_2_route", "detailedroute__antenna__violating__nets", "flow:route:antenna", lambda v: v == 0),
-    ("final setup slack", "6_report", "finish__timing__setup__ws", "flow:final:setup", lambda v: v >= 0),
-    ("final hold slack", "6_report", "finish__timing__hold__ws", "flow:final:hold", lambda v: v >= 0),
-    ("final slew violations", "6_report", "finish__timing__drv__max_slew", "flow:final:slew", lambda v: v == 0),
-    ("final capacitance violations", "6_report", "finish__timing__drv__max_cap", "flow:final:capacitance", lambda v: v == 0),
-    ("final fanout violations", "6_report", "finish__timing__drv__max_fanout", "flow:final:fanout", lambda v: v == 0),
+    ("global route antenna nets", "5_1_grt", "globalroute__antenna__violating__nets", "flow_grt_antenna", lambda v: v == 0),
+    ("router violations", "5_2_route", "detailedroute__route__drc_errors", "flow_route_markers", lambda v: v == 0),
+    ("router antenna nets", "5_2_route", "detailedroute__antenna__violating__nets", "flow_route_antenna", lambda v: v == 0),
+    ("final setup slack", "6_report", "finish__timing__setup__ws", "flow_final_setup", lambda v: v >= 0),
+    ("final hold slack", "6_report", "finish__timing__hold__ws", "flow_final_hold", lambda v: v >= 0),
+    ("final slew violations", "6_report", "finish__timing__drv__max_slew", "flow_final_slew", lambda v: v == 0),
+    ("final capacitance violations", "6_report", "finish__timing__drv__max_cap", "flow_final_capacitance", lambda v: v == 0),
+    ("final fanout violations", "6_report", "finish__timing__drv__max_fanout", "flow_final_fanout", lambda v: v == 0),
 ]
 
 STAGE_ORDER = ["grt", "route", "final"]
