@@ -20,13 +20,13 @@ check-netlist: build/synth/ivanhoe_tre.v
 
 # continuous integration: the function checks of sign-off, the netlist checks and the flow as far as it goes
 SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function check-netlist reset-sim ci-flow ci-early check-placed ci-layout ci-equiv
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
 ci-flow: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final
@@ -37,8 +37,11 @@ ci-layout:
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out build/signoff/layout
 
+# the final netlist is proved equal to the RTL in two steps: synthesis against the RTL, and sign-off's equivalence
+# of the final netlist with the synthesized one; the direct proof (final-equiv) does not finish in CI's time
 ci-equiv:
-	$(MAKE) final-equiv
+	$(MAKE) synth-equiv
+	signoff run $(SIGNOFF_CONFIG) --only equiv --out build/signoff/equiv
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early

@@ -123,3 +123,43 @@ includes them too.
      - 17,614.4
      - 56,307
      - RTL timing fixes at the six worst causes, estimate +12 (synth-7.rst)
+   * - synth-8
+     - synthesis
+     - -18.8
+     - -448.4
+     - n/a
+     - n/a
+     - n/a
+     - 17,614.4
+     - 56,307
+     - RTL freeze, capture packing rewritten; outline frozen from it (spec, Floorplan)
+   * - route-3
+     - route
+     - -20.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 20,132.3
+     - 71,106
+     - frozen netlist, H-tree, M7 at 5.4 um; router's own timer; insertion 389.6 ps at SS (route-3.rst)
+   * - signoff-1
+     - sign-off
+     - 50.1
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - n/a
+     - 56,292
+     - first whole run, netlist names, scan ports and func scan delays failed (signoff-1.rst)
+   * - signoff-3
+     - sign-off
+     - 23.8
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 11,209 cells
+     - 56,292
+     - SIGNOFF PASS; IR 1.49%; own clock script still open (signoff-3.rst)
