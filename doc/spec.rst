@@ -325,6 +325,9 @@ floorplan settings from then on:
    * - die
      - 214.974 x 143.370 um, 30,820.8 um2 (1.499:1)
 
+The RTL is frozen at synth-8. From then on an RTL change needs a reason from a report, a review or a failing
+test, and the outline above stays as it is.
+
 Every SRAM has its signal pins on M4 along one vertical edge (the west edge in R0), so macros are placed in R0 or
 MY only, with the pin edge facing a channel of at least 8 um. Their other sides abut the core edge or another
 macro, or leave 14 um or more, because shorter rows get no taps. Banks stacked in one column stand 0.288 um (six

@@ -8,12 +8,13 @@ tracking loop and reports the sleep-clock drift. It is delivered as one hard mac
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The last whole run of the sign-off command is recorded in `runs/signoff-3.rst`, and
-every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS (`runs/signoff-3.rst`), but the project's
+own clock script reads 389.6 ps of clk_core insertion at SS against 380 ps. That and the other open items stand in
+`signoff/pending` with their figures.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clk_core period, setup and hold at SS and FF, both modes | 709 ps, no negative slack | see `runs/signoff-3.rst` | signoff-3 |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +23.8 ps (SS), hold +5.0 ps (FF) | signoff-3 |
 | `window_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | `burst_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | collisions: results and cycle growth | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions` |
@@ -26,7 +27,8 @@ every open item stands in `signoff/pending` with its figure.
 | router markers, overflow after detailed routing | none | 0 | route-3 |
 | broadcast depth | 4 cycles | 4 on 32 of 32 lanes | synth-8, `scripts/broadcast_depth.py` |
 | `stall` and `broadcast` path groups, SS and FF | reported apart, no exception | met at both corners | `scripts/path_groups.tcl` |
-| static IR drop | 3% per rail | see `runs/signoff-3.rst` | signoff-3 |
+| static IR drop, feed points at the modem's M8 crossings | 3% per rail | 1.49% (10.5 mV) | signoff-3 |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off |
 | coverage | 90% of lines and branches | 97.8% and 97.9% | sign-off |
 
