@@ -82,29 +82,28 @@ runs are named as in the testbench (``+test=NAME``). Flow runs are named as in t
      - high
      - Every register-port input is registered in ``clk_cfg`` flops, and the outputs are launched from
        ``clk_cfg`` flops. Crossings are flop to flop.
-     - the first placed timing in both modes, and the early sign-off run on the placed design
+     - place-1 and signoff-3 (crossings, constrained), and the early sign-off run in CI
    * - R11
      - The stage budget used SLVT figures (20 levels). In LVT a 20-level stage takes about 825 ps, and the 32
        lane cones in SLVT would pass the 32% SLVT limit.
      - high
      - Stages are budgeted in LVT at about 15 levels, and the lane MAC, derotators, DFT, magnitude square and
        score adder are pipelined to it.
-     - the first placed timing at SS within 5% of the period, with the SLVT share measured on the same
-       netlist
+     - place-1 (-23.6 ps at SS), synth-7, route-3 (8.1% SLVT by the Vt script)
    * - R12
      - Below a hand-built trunk the tree builder balances gated branches coarsely, and an SRAM clock pin hung on
        a built leaf breaks the 60 ps clock-slew limit.
      - high
      - Every gated net is listed to the tree builder, clock gates are cloned per tap, SRAM clock pins are sinks
        from the start with their own leaf buffers, and clock cells are LVT.
-     - the first clock tree, with insertion and skew from the project's clock script
+     - cts-2 and route-3 with the project's clock script; insertion at SS is still 9.6 ps over (pending)
    * - R13
      - Five columns of capture banks with channels on every side were 120.6 um wide, the combiner banks could
        not face south in R0 or MY, and the bank-mux site fell inside a bank.
      - medium
      - Mirrored columns abut back to back, every pin side faces a channel of at least 8 um, the bank mux sits
        south of the array, and the combiner banks face a shared channel.
-     - the placement run, with the floorplan check and the layout picture
+     - place-1, route-1 (stacked banks now 0.288 um apart), the floorplan check in CI and the layout picture
    * - R14
      - An acquisition could start on a slot that an armed capture then overwrites, so early offset groups used
        the old burst and later ones the new burst, with no error.
