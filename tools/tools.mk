@@ -65,6 +65,64 @@ synth-equiv: $(SYNTH_DIR)/equiv/job.yaml
 
 comma := ,
 
+# equivalence of the final netlist with the RTL
+# The router sizes and buffers with every flavour, so the job reads the SLVT libraries as well.
+FINAL_EQUIV_DIR := build/equiv_final
+FINAL_EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+	$(foreach flavour,LVT RVT SLVT,\
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(ASAP7_LIB_DIR)/fakeram_256x64.lib \
+	$(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+$(FINAL_EQUIV_DIR)/in/ref.v: $(RTL) $(SYNTH_DIR)/settings.txt
+	mkdir -p $(FINAL_EQUIV_DIR)/in
+	gatesyn ref --top ivanhoe_tre $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(FINAL_EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $(FINAL_EQUIV_DIR)/in/ref.findings -o $@ $(RTL) \
+	    > $(FINAL_EQUIV_DIR)/ref.log 2>&1
+
+# The scan chains are compared in functional mode, with scan_en held low and scan_out taken off both designs.
+# test_mode stays a compared input, because the RTL gives it the reset bypass of both synchronizers.
+FINAL_EQUIV_STRIP := s/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/^(\s*)output(\s+\[15:0\]\s+scan_out;)/$$1wire$$2/m
+
+# the synthesized netlist that the flow started from is the last stage of the hints
+.PHONY: final-equiv
+final-equiv: $(FINAL_EQUIV_DIR)/in/ref.v
+	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/6_final.v > $(FINAL_EQUIV_DIR)/in/ivanhoe_tre.v
+	rm -rf $(FINAL_EQUIV_DIR)/in/hints
+	cp -r $(SYNTH_DIR)/equiv/in/hints $(FINAL_EQUIV_DIR)/in/hints
+	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/1_2_yosys.v > $(FINAL_EQUIV_DIR)/in/hints/synthesized.v
+	printf '%s\n' \
+	    "middle cells cells.v ivanhoe_tre" \
+	    "middle adders adders.v ivanhoe_tre" \
+	    "middle mapped mapped.v ivanhoe_tre" \
+	    "middle synthesized synthesized.v ivanhoe_tre" \
+	    "guide cells adders mapped synthesized" > $(FINAL_EQUIV_DIR)/in/hints/hints.lec
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/ivanhoe_tre.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'ivanhoe_tre'" \
+	    "verilog_design2_top: 'ivanhoe_tre'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(FINAL_EQUIV_LIBS)))]" \
+	    "mode: replace" \
+	    "reset: {rst_core_n: 0, rst_cfg_n: 0}" \
+	    "reset_cycles: 8" \
+	    "constants: {scan_en: 0}" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_core', 'clk_cfg']" \
+	    "control_rule: off" \
+	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" \
+	    "threads: $(SYNTH_THREADS)" \
+	    "budget_wall_s: 5400" > $(FINAL_EQUIV_DIR)/job.yaml
+	cd $(FINAL_EQUIV_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml
+
 # layout flow
 # The router takes OpenROAD's commands and runs the stock flow's scripts unchanged. OpenROAD cannot read its
 # databases, so pictures and sign-off are given the DEF that each stage writes.
