@@ -33,7 +33,7 @@ ci-flow: build/synth/ivanhoe_tre.v
 
 # the routed database against the router's markers and slack, and sign-off's placement, macro, grid and
 # routing checks, which find illegal macros, unconnected supplies and unrouted nets
-ci-layout:
+ci-layout: path-groups
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out build/signoff/layout
 
@@ -50,14 +50,16 @@ ci-early:
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 .PHONY: check-placed check-clock-gates path-groups ir-sources
-check-placed: check-clock-gates scan-sim path-groups
+check-placed: check-clock-gates scan-sim
 
 check-clock-gates:
 	SCAN_DEF=$(PLACED_DEF) openroad -no_init -exit scripts/scan_clock_gates.tcl
 
+# the stall and broadcast groups on the routed layout with its parasitics, one corner per session
 path-groups:
 	for corner in slow fast; do \
-	    PATH_GROUPS_DEF=$(PLACED_DEF) PATH_GROUPS_CORNER=$$corner openroad -no_init -exit scripts/path_groups.tcl || exit 1; \
+	    PATH_GROUPS_DEF=$(FLOW_RESULTS)/6_final.def PATH_GROUPS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        PATH_GROUPS_CORNER=$$corner openroad -no_init -exit scripts/path_groups.tcl || exit 1; \
 	done
 
 # the IR feed points follow the M7 straps of the floorplan
@@ -79,10 +81,7 @@ signoff-own: check-netlist reset-sim final-equiv
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
 	SCAN_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/scan_clock_gates.tcl
 	$(MAKE) scan-sim SCAN_DEF=$(FINAL_DEF)
-	for corner in slow fast; do \
-	    PATH_GROUPS_DEF=$(FINAL_DEF) PATH_GROUPS_SPEF=$(FINAL_SPEF) PATH_GROUPS_CORNER=$$corner \
-	        openroad -no_init -exit scripts/path_groups.tcl || exit 1; \
-	done
+	$(MAKE) path-groups
 	$(MAKE) clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
 # the README's layout picture, from the final DEF
