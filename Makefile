@@ -23,7 +23,15 @@ SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: ci-function check-netlist reset-sim ci-flow ci-early check-placed ci-layout ci-equiv
+# each step in a make of its own, so that every step sees the files that the steps before it wrote
+ci:
+	$(MAKE) ci-function
+	$(MAKE) check-netlist reset-sim
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
+	$(MAKE) check-placed
+	$(MAKE) ci-layout
+	$(MAKE) ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
