@@ -292,6 +292,12 @@ its 25 fF pin on a built leaf would slow that leaf by about 40 ps and break the 
 Insertion delay must stay at or under 380 ps and skew at or under 60 ps at SS and FF, measured by the
 project's own script. ``clk_cfg`` has its own small tree from the east edge.
 
+The built tree (route-3) has a BUFx24 trunk from the pin to below the median of the sinks, two bars and four
+quadrant taps, 41 clock-gate copies so that no gated net spans two taps, and 15 SRAM leaf buffers. It measures
+389.6 ps of insertion and 32.6 ps of skew at SS, and 248.0 and 25.2 ps at FF, so insertion at SS is 9.6 ps over
+its limit. The north-west tap tree, over and between the capture banks, is the late one, and the builder needs
+six to seven levels below each tap where the budget allowed three.
+
 Power grid and layers
 ---------------------
 
