@@ -163,3 +163,53 @@ includes them too.
      - 11,209 cells
      - 56,292
      - SIGNOFF PASS; IR 1.49%; own clock script still open (signoff-3.rst)
+   * - cts-1
+     - route
+     - -690.9
+     - -821.6
+     - met
+     - 0
+     - 10
+     - 19,905.0
+     - 73,849
+     - stock tree on an earlier netlist; WNS on a test_mode path that only the flow's constraints had (cts-1.rst)
+   * - cts-2-stock
+     - route
+     - 17.6
+     - 0
+     - met
+     - 0
+     - 10
+     - 20,069.2
+     - 71,873
+     - stock tree, insertion and skew 335.4 and 48.0 ps at SS (cts-2.rst)
+   * - cts-2
+     - route
+     - 4.1
+     - 0
+     - met
+     - 0
+     - 10
+     - 20,209.1
+     - 72,312
+     - trunk and H-tree in LVT, 307.0 and 25.1 ps at SS, 185.7 and 20.5 ps at FF (cts-2.rst)
+   * - route-1
+     - route
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 19,957.3
+     - 70,875
+     - stacked SRAMs 0.288 um apart, no marker; taken into the floorplan (route-1.rst)
+   * - route-2
+     - ECO
+     - 5.0
+     - 0
+     - met
+     - 0
+     - 10
+     - 20,318.9
+     - 74,368
+     - ECO round with a 20 ps setup margin on cts-2's layout (route-2.rst)
