@@ -169,6 +169,19 @@ An acquisition of *G* groups and ``BURSTS`` bursts takes a prologue of 256 cycle
 16,384 cycles per window, and each further burst 16,384 cycles, which are the two throughput goals. Collisions
 add exactly one cycle each, and back-pressure the cycles that it holds.
 
+Size
+----
+
+The planned size is about 56,300 synthesized cells at 32 lanes, the fifteen SRAMs included. The statement of
+work estimated about 82,000 cells at 32 lanes and about 50,000 at 12, which is about 1,600 cells a lane. The
+first synthesis at 12, 24 and 32 lanes gave 39,738, 50,422 and 55,753 cells, which is a fixed part of about
+30,300 cells and about 810 cells a lane (synth-1). The fixed part agrees with the estimate, while a lane, a
+complex multiply-accumulate of an 8-bit sample by a 4-bit tap, synthesizes to about half of what the estimate
+assumed. Reaching 82,000 cells
+would take about 64 lanes, beyond the accepted range, so ``LANES`` stays at its largest accepted value, 32. No
+unit is padded or cut to reach a size. The frozen netlist has 56,307 cells (synth-8), and scan, the clock tree and
+repair bring the layout to about 71,000. The specification's cell ceiling of 113,000 is twice the planned size.
+
 The freeze
 ----------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 164000
+cells = 113000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +75,7 @@ max = 16384
 [[goal]]
 figure = "bench_burst_cycles"
 max = 16384
+
+[[goal]]
+figure = "die_area_um2"
+max = 30821

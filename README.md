@@ -18,7 +18,7 @@ own clock script reads 389.6 ps of clk_core insertion at SS against 380 ps. That
 | `window_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | `burst_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | collisions: results and cycle growth | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions` |
-| cells | about 82,000 (12 to 32 lanes) | 56,307 synthesized at 32 lanes, 71,106 placed with scan, tree and repair | synth-8, route-3 |
+| cells | planned about 56,300 at 32 lanes, at most 113,000 (spec, Size) | 56,307 synthesized at 32 lanes, 71,106 placed with scan, tree and repair | synth-8, route-3 |
 | clk_core insertion at SS / FF | at most 380 ps | 389.6 / 248.0 ps (**open**) | route-3, `scripts/clock_report.tcl` |
 | clk_core skew at SS / FF | at most 60 ps | 32.6 / 25.2 ps | route-3 |
 | SLVT share | at most 32% | 8.1% of standard cells | route-3, `scripts/vt_mix.py` |
