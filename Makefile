@@ -78,18 +78,55 @@ ir-sources:
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own final-vt-mix final-flow-gate final-clock-gates final-scan-sim final-clock-report
+SIGNOFF_OWN_CHECKS = check-floorplan check-netlist reset-sim final-equiv final-vt-mix final-flow-gate \
+	final-clock-gates final-scan-sim path-groups final-clock-report views
+SIGNOFF_CHECKS_DIR = build/checks/signoff
+
+# Every own check runs after a failed sign-off too. The target fails unless the command printed SIGNOFF PASS
+# and every own check passed, and it ends with one line for each.
 signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final views
-	-signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; tail -n 30 build/signoff.log
-	$(MAKE) -k signoff-own
+	rm -rf $(SIGNOFF_CHECKS_DIR)
+	mkdir -p $(SIGNOFF_CHECKS_DIR)
+	signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; tail -n 30 build/signoff.log
+	$(MAKE) signoff-own
 
-signoff-own: check-netlist reset-sim final-equiv
+signoff-own:
+	mkdir -p $(SIGNOFF_CHECKS_DIR)
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_CHECKS_DIR)/$$check.log 2>&1; \
+	    echo $$? > $(SIGNOFF_CHECKS_DIR)/$$check.status; \
+	done
+	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff.log 2>/dev/null | tail -n 1); \
+	failed=0; \
+	echo "summary of make signoff"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "  PASS  signoff command";; \
+	    *) echo "  FAIL  signoff command: $${verdict:-no verdict in build/signoff.log}"; failed=1;; \
+	esac; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    if [ "$$(cat $(SIGNOFF_CHECKS_DIR)/$$check.status 2>/dev/null)" = 0 ]; then \
+	        echo "  PASS  $$check"; \
+	    else \
+	        echo "  FAIL  $$check ($(SIGNOFF_CHECKS_DIR)/$$check.log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+final-vt-mix:
 	python3 scripts/vt_mix.py $(FINAL_DEF)
+
+final-flow-gate:
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
+
+final-clock-gates:
 	SCAN_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/scan_clock_gates.tcl
+
+final-scan-sim:
 	$(MAKE) scan-sim SCAN_DEF=$(FINAL_DEF)
-	$(MAKE) path-groups
+
+final-clock-report:
 	$(MAKE) clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF)
 
 # the README's layout picture, from the final DEF
