@@ -67,7 +67,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   set feed [get_nets [[[$tap findITerm A] getNet] getName]]
   unset_dont_touch [get_cells clock_tap_$early_tap]
   unset_dont_touch $feed
-  insert_buffer -load_pins [get_pins clock_tap_$early_tap/A] -buffer_cell BUFx16f_ASAP7_75t_L \
+  insert_buffer -load_pins [get_pins clock_tap_$early_tap/A] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -buffer_name clock_tap_delay_${early_tap} -net_name clock_tap_delay_${early_tap}_out \
     -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]]
   set_dont_touch [get_cells "clock_tap_$early_tap clock_tap_delay_*"]

@@ -27,7 +27,7 @@ proc bare_leaf_nets { } {
 proc buffer_bare_leaves { } {
   set count 0
   foreach name [bare_leaf_nets] {
-    insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_L \
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_SL \
       -buffer_name clock_leaf_buffer -net_name clock_leaf_net
     incr count
   }

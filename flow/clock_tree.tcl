@@ -3,9 +3,10 @@ source $::env(FLOW_SCRIPTS)/clock_wires.tcl
 set ::db [ord::get_db]
 set ::block [ord::get_db_block]
 set ::units [$::block getDbUnitsPerMicron]
-set ::tree_buffer BUFx16f_ASAP7_75t_L
-set ::trunk_buffer BUFx24_ASAP7_75t_L
-set ::sram_leaf_buffer BUFx4f_ASAP7_75t_L
+set ::tree_buffer BUFx16f_ASAP7_75t_SL
+set ::trunk_buffer BUFx24_ASAP7_75t_SL
+set ::sram_leaf_buffer BUFx4f_ASAP7_75t_SL
+set ::gate_master ICGx2_ASAP7_75t_SL
 set ::trunk_spacing 80.0
 
 proc pin_xy { iterm } {
@@ -258,6 +259,17 @@ foreach name $::hand_cells {
   set_dont_touch [get_nets ${name}_out]
 }
 set_dont_touch [get_cells $::hand_cells]
+
+# the weakest clock gates, as synthesis left them, become SLVT gates of twice the drive, because every gate
+# level adds to the latency of the registers behind it
+set swapped 0
+foreach inst [$::block getInsts] {
+  if { [string match ICGx1_* [[$inst getMaster] getName]] } {
+    replace_cell [$inst getName] $::gate_master
+    incr swapped
+  }
+}
+puts "clock tree: $swapped clock gates to $::gate_master"
 detailed_placement
 
 # gated nets from the deepest gate upwards, then the taps, so that each tree is balanced against the trees that
@@ -284,7 +296,7 @@ foreach depth [lsort -integer -decreasing [dict keys $gated_by_depth]] {
   puts "clock tree: [llength $gated_nets] gated nets at gate depth $depth"
   clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 
-  # each later pass would resize the trees that stand, down to SLVT. They stay in LVT as built.
+  # each later pass would resize the trees that stand
   set_dont_touch [get_cells -quiet clkbuf_*]
 }
 

@@ -60,8 +60,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 else
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
 endif
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -98,7 +98,7 @@ clock-report:
 	for corner in SS FF; do \
 		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
 			openroad -no_init -exit $(PROJECT_DIR)/scripts/clock_report.tcl > $(CLOCK_REPORT) 2>&1; status=$$?; \
-		grep -E '^(clk_|PASS|FAIL|[0-9]+ failures)' $(CLOCK_REPORT); \
+		grep -E '^(clk_|tap |PASS|FAIL|[0-9]+ failures)' $(CLOCK_REPORT); \
 		[ $$status -eq 0 ] || failed=1; \
 	done; exit $${failed:-0}
 

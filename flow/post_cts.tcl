@@ -5,7 +5,7 @@ source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_CONSTRAINTS)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+source $::env(FLOW_SCRIPTS)/clock_wires.tcl
 
 set report $::env(REPORTS_DIR)/4_cts_summary.rpt
 file delete $report
@@ -19,8 +19,9 @@ estimate_parasitics -placement
 if { [[ord::get_db_block] findInst clock_tap_ne] != "NULL" } {
   source $::env(FLOW_SCRIPTS)/balance_taps.tcl
 }
+source $::env(FLOW_SCRIPTS)/balance_srams.tcl
 
-# repair would move clock cells to SLVT. The tree stays in LVT as built, for its spread over the corners.
+# the tree is built in SLVT and sized by the tree builder, so repair leaves it alone
 set_dont_touch [get_cells -quiet {clkbuf_* clock_*}]
 
 # setup and hold at both corners

@@ -58,10 +58,9 @@ if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
   set parasitics "extracted"
 } else {
   source $platform/setRC.tcl
-  # the platform's clock wire value is about 2.7 times the resistance of M5, where the tree is routed
-  set_wire_rc -clock -layer M5
+  source $project/flow/clock_wires.tcl
   estimate_parasitics -placement
-  set parasitics "estimated by placement, clock wires as M5"
+  set parasitics "estimated by placement, clock wires as the routed mix"
 }
 
 set failures 0
@@ -82,6 +81,55 @@ set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lappend macro_clock_pins "[string map {\\ {}} [$inst getName]]/clk"
+  }
+}
+
+# the H-tree tap that drives a sink, found by walking up through tree cells and clock gates
+proc tap_of { pin_name } {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  while { $iterm != "NULL" } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set name [$driver getName]
+    if { [string match clock_tap_* $name] && ![string match clock_tap_delay_* $name] } {
+      return [string range $name [string length clock_tap_] end]
+    }
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF|CKINV|INV|HB|ICG)} $master] } {
+      return ""
+    }
+    set iterm [$driver findITerm [expr { [string match ICG* $master] ? "CLK" : "A" }]]
+  }
+  return ""
+}
+
+proc tap_table { arrivals } {
+  global corner
+  set by_tap {}
+  foreach entry $arrivals {
+    lassign $entry arrival name
+    set tap [tap_of $name]
+    if { $tap == "" } {
+      set tap "none"
+    }
+    dict lappend by_tap $tap $arrival
+  }
+  foreach tap [lsort [dict keys $by_tap]] {
+    set values [lsort -real [dict get $by_tap $tap]]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    puts [format "tap %-4s %s sinks %6d  insertion min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" $tap $corner \
+      [llength $values] [lindex $values 0] $mean [lindex $values end] [expr { [lindex $values end] - [lindex $values 0] }]]
   }
 }
 
@@ -117,6 +165,7 @@ foreach clock { clk_core clk_cfg } {
   puts [format "%-8s %s latest   %s" $clock $corner $latest_pin]
 
   if { $clock == "clk_core" } {
+    tap_table $arrivals
     set sinks {}
     foreach entry $arrivals {
       dict set sinks [lindex $entry 1] 1

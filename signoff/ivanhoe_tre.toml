@@ -2,10 +2,13 @@ include = ["signoff/ivanhoe_tre.limits.toml", "signoff/ivanhoe_tre.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/ivanhoe_tre.v"
-def = "build/flow/results/asap7/ivanhoe_tre/base/6_final.def"
-gds = "build/flow/results/asap7/ivanhoe_tre/base/6_final.gds"
+def = "build/flow/results/asap7/ivanhoe_tre/$variant/6_final.def"
+gds = "build/flow/results/asap7/ivanhoe_tre/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
