@@ -213,3 +213,23 @@ includes them too.
      - 20,318.9
      - 74,368
      - ECO round with a 20 ps setup margin on cts-2's layout (route-2.rst)
+   * - cts-3 (ck1)
+     - route
+     - 24.1
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 19,948
+     - n/a
+     - SLVT tree and gates on route-3's placement; insertion 325.9 ps, skew 45.9 ps at SS (cts-3.rst)
+   * - cts-3 (ck2)
+     - route
+     - 42.3
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - 19,995
+     - 64,799
+     - ck1 with SRAM clocks balanced; 328.0 / 30.2 ps at SS; sign-off setup +58.1, hold +6.5 (cts-3.rst)
