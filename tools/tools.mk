@@ -127,3 +127,5 @@ final-equiv: $(FINAL_EQUIV_DIR)/in/ref.v
 # The router takes OpenROAD's commands and runs the stock flow's scripts unchanged. OpenROAD cannot read its
 # databases, so pictures and sign-off are given the DEF that each stage writes.
 OPENROAD_EXE := $(shell command -v laypnr)
+# the final report's timer settings of the router, sourced by flow/post_final.tcl
+export FINAL_TIMER_HOOK := $(CURDIR)/tools/final_timer.tcl
