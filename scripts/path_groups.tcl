@@ -38,11 +38,28 @@ foreach vt { L R SL } {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $def_file
+source $platform/setRC.tcl
 
-# parasitics: extracted once routed, estimated from placement before
-set routed [info exists ::env(PATH_GROUPS_SPEF)]
-if { $routed } {
-  read_spef $::env(PATH_GROUPS_SPEF)
+# parasitics: a SPEF if given, else extracted on a routed layout as sign-off does, else the placement estimate
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { [info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) != "" } {
+  set spef_file $::env(PATH_GROUPS_SPEF)
+  set parasitics "SPEF $spef_file"
+} elseif { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  close [file tempfile spef_file .spef]
+  write_spef $spef_file
+  set parasitics "extracted"
+}
+if { [info exists spef_file] } {
+  read_spef $spef_file
   set ::clock_tree_built 1
 }
 
@@ -59,11 +76,16 @@ if { [catch { source $sdc_file } message] } {
   fail "constraints: $message"
   exit 1
 }
-if { !$routed } {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-} else {
+if { [info exists spef_file] } {
   set_propagated_clock [all_clocks]
+  # a load set after a measured clock arrival is timed only once the SPEF is read again
+  read_spef $spef_file
+  if { $parasitics == "extracted" } {
+    file delete $spef_file
+  }
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
 foreach group $groups {
@@ -114,7 +136,7 @@ foreach exception $::held_exceptions {
 puts "[llength $::held_exceptions] timing exceptions searched for paths of [join $groups { and }]"
 
 # worst slack and the ten worst endpoints of each group
-puts [format "corner %s (%s), mode func, %s parasitics" $corner $corner_tag [expr { $routed ? "extracted" : "placement" }]]
+puts [format "corner %s (%s), mode func, parasitics %s" $corner $corner_tag $parasitics]
 foreach group $groups {
   foreach { check delay } { setup max hold min } {
     set ends [find_timing_paths -path_delay $delay -path_group $group -group_path_count 10 -endpoint_path_count 1 \
