@@ -1,62 +1,333 @@
 Integration notes
 =================
 
-IVANHOE-TRE is delivered as one hard macro, ``ivanhoe_tre``, for the modem's DRX wake-up path. This document
-gives what chip integration needs beyond the interface document: the views, the clock and power hook-up, and the
-assumptions under which the block was signed off.
+IVANHOE-TRE is delivered as one flat hard macro, ``ivanhoe_tre``, for the modem's DRX wake-up path. The block is
+214.974 x 143.370 um with its origin at the lower-left corner. This document gives what chip integration needs
+beyond the interface document (IVANHOE-TRE interface): the views, the clock, reset, scan and power hook-up, the
+layers that the block uses, and the assumptions under which it was signed off. Figures are those of the final
+layout of route-3, signed off in signoff-3, with views checked in views-1.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into ``build/views/``.
+``make views`` builds the hand-off views from the final layout into ``build/views/`` and checks them against
+each other and against the final DEF. ``make views-checks`` adds the comparison of the timing models with flat
+timing, the check of the constraints, and a run of each check on a view with one fault, which must fail.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 52
 
    * - view
      - file
+     - contents
    * - layout
      - ``ivanhoe_tre.gds``
+     - the whole block, with pin shapes and labels on the pin and label datatypes of M4, M5 and M7
    * - abstract
      - ``ivanhoe_tre.lef``
+     - outline, pins, and an obstruction of the whole die on every layer that the block uses
    * - timing models
      - ``ivanhoe_tre_ss.lib``, ``ivanhoe_tre_ff.lib``
+     - mode ``func`` at SS and at FF
    * - netlist
      - ``ivanhoe_tre.v``
+     - the final netlist, without fill, decap or tap cells
    * - parasitics
      - ``ivanhoe_tre.spef``
+     - the routed parasitics, for both corners
    * - constraints
      - ``ivanhoe_tre.sdc``
+     - mode ``func`` on the built tree, standing alone
    * - pin order
      - ``ivanhoe_tre.pins``
+     - edge, centre and layer of every signal pin, equal to the committed ``doc/ivanhoe_tre.pins``
 
-Each timing model is written in a session with only its own corner loaded, from constraints without a driving
-cell on the clock ports, so that the fast model carries fast clock-to-output times. The netlist holds no fill,
-decap or tap cells. ASAP7 has one set of extraction rules, so one SPEF serves both corners. The constraints
-source the port-budget helper of the sign-off installation, which references the port delays to the mean clock
-arrival at the block's registers.
+The SRAMs are ``fakeram_256x64`` and ``fakeram7_256x32`` instances. In the GDS their cells are empty, so the
+chip's GDS merge must supply the memory layouts before DRC and LVS. Their Liberty views are typical only, and every
+figure that rests on them is marked as an estimate below.
+
+Each timing model is written in a session with only its own corner loaded, so the FF model carries FF
+clock-to-output times. The clock ports have no driving cell while a model is written, so no driver delay is
+counted into the arcs. The setup and hold arcs include the block's own derates (5% on cells and nets, 10% on SRAM
+arcs), which a top cannot apply to a check. The clock-to-output and clock-tree arcs carry no derate, because the
+top's cell derate applies to them as to any cell arc. With the top's derates equal to the block's, the models then
+give the block's flat timing. The arcs of ``rst_core_n`` and ``rst_cfg_n`` come from the block's maximum-delay
+bound on the reset paths and are no synchronous requirement (see Resets).
+
+ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+
+Outline and pins
+----------------
+
+Every signal pin lies on the die edge, on M4 (east and west edges, 0.084 x 0.024 um) or on M5 (north and south
+edges, 0.024 x 0.084 um). Positions are pin centres from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - M5
+     - *x* = 3.996 and 7.020
+   * - ``cap_tvalid``, ``cap_tlast``, ``cap_tdata[31:0]``
+     - north
+     - M5
+     - *x* = 111.804 to 150.492
+   * - ``cfg_rdata[31:0]``, ``cfg_err``, ``cfg_ack``, ``cfg_wdata[31:0]``, ``cfg_addr[15:0]``, ``cfg_we``,
+       ``cfg_req``
+     - east
+     - M4
+     - *y* = 4.284 to 74.316
+   * - ``rst_cfg_n``, ``clk_cfg``
+     - east
+     - M4
+     - *y* = 75.132 and 75.996
+   * - ``res_data[63:0]``, ``res_ready``, ``res_last``, ``res_valid``
+     - east
+     - M4
+     - *y* = 81.708 to 139.068
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - *y* = 11.484 to 51.612
+
+The pin order file gives the exact place of each bit.
 
 Clocks
 ------
 
-``clk_core`` must enter at the block's southwest corner from the modem's DSP clock spine. Inside the block the
-insertion delay from the ``clk_core`` pin to the registers is at most 380 ps and the skew at most 60 ps, at SS and
-FF. The port budgets of the interface count from the mean clock arrival at the block's registers, not from the
-pin, so the modem's clock at the neighbouring registers must be balanced against that mean arrival, which the
-timing models state as the clock-to-output and setup of each port. ``clk_cfg`` enters on the east edge and is
-asynchronous to ``clk_core``.
+``clk_core`` enters on the south edge at the southwest corner, where a trunk of LVT buffers starts eastward. It
+clocks every register except the register port's own side, and all fifteen SRAMs. ``clk_cfg`` enters on the east
+edge and has its own small tree. The two clocks are asynchronous.
+
+The insertion delay below runs from the clock pin, driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, to
+every register and SRAM clock pin, without derates. Skew is the spread between the earliest and the latest sink.
+
+.. list-table:: Clock insertion and skew of route-3 (ps)
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - ``clk_core``, SS
+     - 15,554
+     - 357.1
+     - 377.9
+     - 389.6
+     - 32.6
+   * - ``clk_core``, FF
+     - 15,554
+     - 222.8
+     - 237.7
+     - 248.0
+     - 25.2
+   * - ``clk_cfg``, SS
+     - 96
+     - 159.0
+     - 160.1
+     - 160.7
+     - 1.7
+   * - ``clk_cfg``, FF
+     - 96
+     - 91.8
+     - 93.2
+     - 96.8
+     - 5.1
+
+The ``clk_core`` insertion at SS is 9.6 ps over the 380 ps of the specification. The timing models state the
+tree's latency from the pin itself, without a driver, as clock-tree arcs at a clock transition of 0 ps:
+323.4 to 373.7 ps at SS and 208.1 to 240.7 ps at FF for ``clk_core``, and 128.8 to 139.8 ps at SS and 78.3 to
+87.8 ps at FF for ``clk_cfg``. A top's tree builder that reads these arcs balances the block's clock pin by them.
+
+The modem's registers that exchange data with the block must be clocked at the block's mean register arrival,
+because the port budgets count from it (see Port budgets). The latency from the ``clk_core`` pin is therefore
+part of the modem's clock balancing at both corners.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the modem's side of a port may use. An input budget is the latest
+arrival of the data at the pin after the clock edge as it reaches the block's registers on average, and an output
+budget is the time that the modem's side needs after the pin before its capturing edge, counted in the same way.
+Every minimum is 0, so a change at an input pin no earlier than that mean arrival meets the block's hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - ports
+     - clock
+     - ``func`` budget (ps)
+     - ``shift`` budget (ps)
+   * - ``cap_tvalid``, ``cap_tdata``, ``cap_tlast`` (in)
+     - ``clk_core``
+     - 285
+     - 2,000
+   * - ``res_ready`` (in); ``res_valid``, ``res_data``, ``res_last`` (out)
+     - ``clk_core``
+     - 320
+     - 2,000
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` (in); ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+       (out)
+     - ``clk_cfg``
+     - 2,000
+     - 2,000
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 141.8
+     - 2,000
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_cfg``
+     - 813.8
+     - 2,000
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. The hand-off constraints name the
+reference of every budget as a register clock pin (``set_input_delay`` and ``set_output_delay`` with
+``-reference_pin``), chosen as the ``clk_core`` or ``clk_cfg`` register whose arrival lies nearest the mean at SS
+and FF together. That pin is renamed by every new layout, and the constraints are rebuilt with it. Read with the
+netlist and the SPEF alone, they give every port slack of the project's constraints within 1 ps at SS and FF.
+
+The timing models state the same ports against the clock pin instead. A top that times the block by its models
+and balances its own registers to the block's mean arrival sees the budgets above.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous. Each is asserted at any time and released
+through a two-stage synchronizer in its own domain, as the interface document gives in section Resets, so the
+modem needs no timing relation between a reset pin and either clock. Inside the block every path from a reset
+pin is bounded to 709 ps and has no hold check. At the top the reset nets are timed as asynchronous, and the
+models' setup arcs on the reset pins are not used as a synchronous check.
+
+Scan and test
+-------------
+
+Sixteen scan chains are stitched inside the block, each within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 14
+     - ``clk_core``
+     - 1,035 or 1,036
+   * - 15
+     - ``clk_cfg``
+     - 94
+
+``scan_en`` selects shift and opens every clock gate through its test enable. It reaches every scan flop through
+the block's own buffer tree. ``test_mode`` bypasses both reset synchronizers and enables ``scan_out``, which is 0
+while ``test_mode`` is low. Both must be held low in ``func``. In ``shift`` both are held high, both clock pins
+carry the 100 MHz shift clock, and the scan ports have the 2.0 ns budgets above. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every flop whose output feeds the next scan input. The timing models and
+the hand-off constraints cover ``func`` only.
 
 Power
 -----
 
-The block's power pins are its M7 straps, VDD and VSS alternating, running north to south. M8 and M9 are left
-free for the modem's grid, which must land on the M7 straps. The block's static IR drop was analyzed with feed
-points at the crossings of the M7 straps with the modem's M8 straps, which are assumed to run east to west at a
-pitch of 40 um for each net, VSS at *y* = 40k um and VDD at *y* = 20 + 40k um from the block's south edge. The
-block's share of the 3% IR-drop limit is therefore its own drop below M7, and the modem's grid above it must
-stay within the rest.
+The power pins are the block's M7 straps, which run north to south from *y* = 1.071 to 142.299 um. Each strap
+is 0.544 um wide and each net repeats every 5.4 um.
 
-Routing
--------
+.. list-table::
+   :header-rows: 1
 
-Signal routing uses M1 to M7 only. Nothing of the block lies on M8 or M9.
+   * - net
+     - straps
+     - first strap (um)
+     - last strap (um)
+   * - ``VSS``
+     - 40
+     - *x* = 2.808 to 3.352
+     - *x* = 213.408 to 213.952
+   * - ``VDD``
+     - 39
+     - *x* = 3.704 to 4.248
+     - *x* = 208.904 to 209.448
+
+M8 and M9 are left free for the modem's grid, which must land on the M7 straps through V7. The block's static IR
+drop was analyzed with ideal supplies at the crossings of the M7 straps with the modem's M8 straps, which were
+assumed to run east to west at a pitch of 40 um for each net, ``VSS`` at *y* = 40k um and ``VDD`` at
+*y* = 20 + 40k um from the block's south edge. That gives 120 feed points on ``VSS`` and 156 on ``VDD``. A modem
+grid with another pitch or offset must be analyzed again with the block.
+
+.. list-table:: Static IR drop below the feed points (signoff-3, estimates)
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - share of the 3% limit
+     - left to the modem's grid
+   * - ``VDD``
+     - 5.8 mV, 0.83%
+     - 28%
+     - 2.17%, 15.2 mV
+   * - ``VSS``
+     - 10.5 mV, 1.49%
+     - 50%
+     - 1.51%, 10.5 mV
+
+The worst ``VDD`` point lies at the replica SRAM and the worst ``VSS`` point near a clock leaf buffer at the south
+edge (46.98, 4.86 um). The drop rests on the block's power on the sign-off workload, 125.8 mW at the typical
+corner of which 77.7 mW is in the SRAMs, and the SRAM share comes from the typical-only views and the power
+assumed for each memory (1.5 mW for a ``fakeram_256x64``, 0.8 mW for a ``fakeram7_256x32``). The modem's grid,
+its vias down to M7 and its bumps must keep their own drop within the part that is left on each rail.
+
+Routing and keep-outs
+---------------------
+
+Signal routing uses M2 to M7, and M1 carries the cells' pins and rails. Nothing of the block lies on V7, M8 or
+M9. The abstract obstructs M1 to M7 over the whole die, pins aside, so the modem routes over the block on M8 and
+M9 only and
+reaches each signal pin from outside the die edge on the pin's own layer. The M7 power pins are reached from M8
+through V7.
+
+Sign-off assumptions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - assumption
+   * - modes
+     - ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, 10 ns on both clocks)
+   * - corners
+     - SS, TT and FF, with the one set of ASAP7 extraction rules
+   * - clocks
+     - ``clk_core`` 709 ps, ``clk_cfg`` 4.069 ns, asynchronous. Setup uncertainty 21 and 120 ps, hold 8 ps.
+   * - derates
+     - 5% early and late on cells and nets, 10% on SRAM arcs
+   * - crossings and resets
+     - bounded to 709 ps without clock latency, no hold check
+   * - ports
+     - the budgets above against the mean register arrival, ``BUFx2_ASAP7_75t_R`` drive and 4 fF load
+   * - power
+     - static IR drop at most 3% per rail, with the feed points above
+   * - SRAMs
+     - typical-only Liberty views, so every SRAM arc, the SRAM power and the SRAM clock-pin loads are estimates
+
+.. list-table:: Sign-off figures (signoff-3)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode and corner
+     - 23.8 ps (SS, ``func``)
+   * - hold slack, worst mode and corner
+     - 5.0 ps (FF)
+   * - static IR drop, worst rail
+     - 1.49% (``VSS``), estimate
+   * - utilization after routing
+     - 67.0%

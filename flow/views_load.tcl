@@ -10,19 +10,30 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-# libraries of one corner only
+# libraries of the corners named, each model's session with one only
 if { [info exists ::env(VIEWS_CORNER)] } {
-  set corner [string toupper $::env(VIEWS_CORNER)]
-  if { $corner ni { SS FF } } {
-    error "views: corner $corner is neither SS nor FF"
-  }
-  foreach vt { LVT RVT SLVT } {
-    foreach group { AO INVBUF OA SIMPLE SEQ } {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+  set corners [string toupper $::env(VIEWS_CORNER)]
+  foreach corner $corners {
+    if { $corner ni { SS FF } } {
+      error "views: corner $corner is neither SS nor FF"
     }
   }
-  foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  set options {}
+  if { [llength $corners] > 1 } {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    if { [llength $corners] > 1 } {
+      set options [list -corner [string tolower $corner]]
+    }
+    foreach vt { LVT RVT SLVT } {
+      foreach group { AO INVBUF OA SIMPLE SEQ } {
+        read_liberty {*}$options [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+      }
+    }
+    foreach macro $macros {
+      read_liberty {*}$options $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 
