@@ -8,18 +8,19 @@ tracking loop and reports the sleep-clock drift. It is delivered as one hard mac
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS (`runs/signoff-3.rst`), but the project's
-own clock script reads 389.6 ps of clk_core insertion at SS against 380 ps. That and the other open items stand in
-`signoff/pending` with their figures.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the rebuilt layout (`runs/signoff-4.rst`,
+commit ec5bc4c's parent e8e2eb0), and the clock now meets its insertion limit. The direct proof of the final netlist
+against the RTL is still undecided and stands in `signoff/pending`, and `make signoff` has not yet been run as a
+whole from a clean checkout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +23.8 ps (SS), hold +5.0 ps (FF) | signoff-3 |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +58.1 ps (SS), hold +6.5 ps (FF) | signoff-4 |
 | `window_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | `burst_cycles` | at most 16,384 | 16,384 | bench `workload` |
 | collisions: results and cycle growth | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions` |
 | cells | planned about 56,300 at 32 lanes, at most 113,000 (spec, Size) | 56,307 synthesized at 32 lanes, 71,106 placed with scan, tree and repair | synth-8, route-3 |
-| clk_core insertion at SS / FF | at most 380 ps | 389.6 / 248.0 ps (**open**) | route-3, `scripts/clock_report.tcl` |
+| clk_core insertion at SS / FF | at most 380 ps | 329.2 / 228.5 ps, skew 30.4 / 22.4 ps | signoff-4, `scripts/clock_report.tcl` |
 | clk_core skew at SS / FF | at most 60 ps | 32.6 / 25.2 ps | route-3 |
 | SLVT share | at most 32% | 8.1% of standard cells | route-3, `scripts/vt_mix.py` |
 | utilization at the floorplan | 63% | 63.00% | route-3 |
@@ -28,7 +29,7 @@ own clock script reads 389.6 ps of clk_core insertion at SS against 380 ps. That
 | broadcast depth | 4 cycles | 4 on 32 of 32 lanes | synth-8, `scripts/broadcast_depth.py` |
 | `stall` and `broadcast` path groups, SS and FF | reported apart, no exception | met at both corners | `scripts/path_groups.tcl` |
 | static IR drop, feed points at the modem's M8 crossings | 3% per rail | 1.49% (10.5 mV) | signoff-3 |
-| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS | signoff-4 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off |
 | coverage | 90% of lines and branches | 97.8% and 97.9% | sign-off |
 
