@@ -233,3 +233,35 @@ includes them too.
      - 19,995
      - 64,799
      - ck1 with SRAM clocks balanced; 328.0 / 30.2 ps at SS; sign-off setup +58.1, hold +6.5 (cts-3.rst)
+   * - timer-1
+     - final report
+     - 58.2
+     - 0
+     - 6.4
+     - n/a
+     - n/a
+     - 19,995
+     - 64,784
+     - flow's final report timed as sign-off times it; route-3's -20.0 ps came from a free ``scan_en``, joint
+       input switching and the flow's own extraction; base: flow +58.2 / +6.4 against sign-off +58.1 / +6.5
+       (timer-1.rst)
+   * - views-1
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hand-off views of route-3; 22 view checks pass, and every check fails on a view with one fault (views-1.rst)
+   * - signoff-4
+     - sign-off
+     - 58.1
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - 19,995
+     - 56,292
+     - SIGNOFF PASS, 29 checks; insertion 329.2 ps, skew 30.4 ps at SS; final-equiv still undecided (signoff-4.rst)
