@@ -45,10 +45,9 @@ ci-layout: path-groups
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/ivanhoe_tre/$(FLOW_VARIANT) --until final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out build/signoff/layout
 
-# the final netlist is proved equal to the RTL in two steps: synthesis against the RTL, and sign-off's equivalence
-# of the final netlist with the synthesized one; the direct proof (final-equiv) does not finish in CI's time
+# the final netlist against the RTL (final-equiv), and sign-off's equivalence of it with the synthesized one
 ci-equiv:
-	$(MAKE) synth-equiv
+	$(MAKE) final-equiv
 	signoff run $(SIGNOFF_CONFIG) --only equiv --out build/signoff/equiv
 
 ci-early:

@@ -265,3 +265,14 @@ includes them too.
      - 19,995
      - 56,292
      - SIGNOFF PASS, 29 checks; insertion 329.2 ps, skew 30.4 ps at SS; final-equiv still undecided (signoff-4.rst)
+   * - equiv-1
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final netlist against the RTL: one job undecided behind 41 clock-gate copies; two jobs split at a folded
+       netlist prove it in 22 s, and each fault tried fails one of them (equiv-1.rst)
