@@ -87,11 +87,30 @@ $(FINAL_EQUIV_DIR)/in/ref.v: $(RTL) $(SYNTH_DIR)/settings.txt
 # test_mode stays a compared input, because the RTL gives it the reset bypass of both synchronizers.
 FINAL_EQUIV_STRIP := s/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/^(\s*)output(\s+\[15:0\]\s+scan_out;)/$$1wire$$2/m
 
-# the synthesized netlist that the flow started from is the last stage of the hints
+# The clock tree copies clock gates once for each further quadrant, and a job with free registers finds no
+# relation behind the copies. The proof is therefore split at a netlist with the copies folded back: the RTL
+# against that netlist with free registers, whose hints end with the synthesized netlist that the flow started
+# from, then that netlist against the final one register by register, where copies of a gate are allowed.
+FINAL_EQUIV_KEYS = \
+	"verilog_design1_top: 'ivanhoe_tre'" \
+	"verilog_design2_top: 'ivanhoe_tre'" \
+	"liberty_files: [$(subst $() ,$(comma) ,$(strip $(FINAL_EQUIV_LIBS)))]" \
+	"constants: {scan_en: 0}" \
+	"clock: ['clk_core', 'clk_cfg']" \
+	"control_rule: off" \
+	"clock_gates: as_enables" \
+	"report_json: 'report.json'" \
+	"log_file: 'equiv.log'" \
+	"threads: $(SYNTH_THREADS)" \
+	"budget_wall_s: 1800"
+
 .PHONY: final-equiv
 final-equiv: $(FINAL_EQUIV_DIR)/in/ref.v
-	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/6_final.v > $(FINAL_EQUIV_DIR)/in/ivanhoe_tre.v
-	rm -rf $(FINAL_EQUIV_DIR)/in/hints
+	rm -rf $(FINAL_EQUIV_DIR)/in/hints $(FINAL_EQUIV_DIR)/copies
+	mkdir -p $(FINAL_EQUIV_DIR)/copies/in
+	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/6_final.v > $(FINAL_EQUIV_DIR)/copies/in/ivanhoe_tre.v
+	python3 scripts/fold_clock_gates.py $(FINAL_EQUIV_DIR)/copies/in/ivanhoe_tre.v $(FINAL_EQUIV_DIR)/in/folded.v
+	cp $(FINAL_EQUIV_DIR)/in/folded.v $(FINAL_EQUIV_DIR)/copies/in/folded.v
 	cp -r $(SYNTH_DIR)/equiv/in/hints $(FINAL_EQUIV_DIR)/in/hints
 	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/1_2_yosys.v > $(FINAL_EQUIV_DIR)/in/hints/synthesized.v
 	printf '%s\n' \
@@ -103,25 +122,24 @@ final-equiv: $(FINAL_EQUIV_DIR)/in/ref.v
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/ivanhoe_tre.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'ivanhoe_tre'" \
-	    "verilog_design2_top: 'ivanhoe_tre'" \
-	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(FINAL_EQUIV_LIBS)))]" \
+	    "  - ['in/folded.v', 'in/ref.v.boxes']" \
+	    $(FINAL_EQUIV_KEYS) \
 	    "mode: replace" \
 	    "reset: {rst_core_n: 0, rst_cfg_n: 0}" \
 	    "reset_cycles: 8" \
-	    "constants: {scan_en: 0}" \
 	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
-	    "clock: ['clk_core', 'clk_cfg']" \
-	    "control_rule: off" \
-	    "clock_gates: as_enables" \
-	    "hints: ['in/hints']" \
-	    "report_json: 'report.json'" \
-	    "log_file: 'equiv.log'" \
-	    "threads: $(SYNTH_THREADS)" \
-	    "budget_wall_s: 5400" > $(FINAL_EQUIV_DIR)/job.yaml
+	    "hints: ['in/hints']" > $(FINAL_EQUIV_DIR)/job.yaml
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/folded.v']" \
+	    "  - ['in/ivanhoe_tre.v']" \
+	    $(FINAL_EQUIV_KEYS) \
+	    "registers: paired" \
+	    "controls: plain" \
+	    "cloned_gates: allow" > $(FINAL_EQUIV_DIR)/copies/job.yaml
 	cd $(FINAL_EQUIV_DIR) && cd "$$(pwd -P)" && eqcheck --config job.yaml
+	cd $(FINAL_EQUIV_DIR)/copies && cd "$$(pwd -P)" && eqcheck --config job.yaml
 
 # layout flow
 # The router takes OpenROAD's commands and runs the stock flow's scripts unchanged. OpenROAD cannot read its
