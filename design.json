@@ -59,6 +59,7 @@
       "+test=collisions",
       "+test=reset_core",
       "+test=reset_cfg",
+      "+test=reset_pulse",
       "+test=refused",
       "+test=backpressure",
       "+test=w1000",

@@ -661,6 +661,138 @@ module ivanhoe_tre_tb;
     run_case(cycles);
   endtask
 
+  // Drops rst_core_n an eighth of a cycle after edge f and raises it an eighth before edge f + 1, so that no
+  // edge samples it low. Edge f + 1 is then edge e of the release, and cycle f + 5 the first out of reset.
+  task automatic core_reset_pulse(input longint fall_edge);
+    while (core_edges < fall_edge - 1) @(negedge clk_core);
+    @(posedge clk_core);
+    #(core_ps / 8000.0);
+    rst_core_n = 1'b0;
+    u_res.checking = 1'b0;
+    #(core_ps * 6 / 8000.0);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        @(negedge clk_core);
+        result_quiet = 1'b1;
+        while (core_edges < fall_edge + 5) @(negedge clk_core);
+        result_quiet = 1'b0;
+        u_res.checking = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic capture_zeros(input int base, input int words);
+    forget_buffer(base, words);
+    reg_write(REG_CAP_BASE, base);
+    reg_write(REG_CAP_WORDS, words);
+    reg_write(REG_CAP_CTRL, 32'h1);
+    u_cap.arm_slot(base, words);
+    for (int m = 0; m < 4 * words; m++) u_cap.push_beat(32'h0, 1'b0, 0);
+    while (!u_cap.queue_empty() || u_cap.slot_armed) @(posedge clk_core);
+    core_wait(4);
+    reg_expect(REG_CAP_STATUS, 32'(words) << 16, "CAP_STATUS after a capture of zeros");
+  endtask
+
+  // Every score of an acquisition over zero samples is 0, so the ties put offset 0 with bins 0 to 3 on top,
+  // and F, tau, the rate and the drift are all 0.
+  function automatic logic [63:0] zero_beat(input int index, input int record_seq);
+    case (index)
+      0:       return {4'h1, 8'(record_seq), 2'd0, 2'd0, 8'd0, 12'd2048, 28'd0};
+      1:       return {4'h2, 8'(record_seq), 52'd0};
+      6:       return {4'h4, 60'd0};
+      7:       return {4'h5, 60'd0};
+      default: return {4'h3, 2'(index - 2), 12'd0, 3'(index - 2), 43'd0};
+    endcase
+  endfunction
+
+  task automatic run_reset_pulse();
+    longint cycles;
+    longint start_taken;
+    longint out_of_reset;
+    longint taken_at;
+    logic [63:0] data;
+    logic [31:0] status;
+    bit last;
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    int refusals;
+    int region;
+
+    // A START just after a core reset runs with the reset values: one burst at word 0 over 2048 offsets,
+    // replica 0, NCO_FREQ 0 and no tracking. Its 576 words hold zeros, and small runs from word 576.
+    load_case("small");
+    case_regs[2] = 576;
+    case_base[0] = 576;
+    capture_zeros(0, 576);
+    load_replica();
+    load_bursts(0);
+
+    // pass 1 runs in region cycles 512 to 767 and drains its segment 3 in 640 to 671; eight pulses in a row
+    // meet every segment of a lane that the combiner reads meanwhile
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      region = 652 + pulse;
+      program_case();
+      start_acquisition();
+      next_beat(4000, data, last, start_taken);
+      if (data !== with_seq(case_expect[0], start_seq)) bench_fail($sformatf("case %s: start beat 0x%016h", case_name, data));
+      core_reset_pulse(start_taken + region);
+      out_of_reset = start_taken + region + 5;
+      seq = 0;
+
+      // START at once, again while refused
+      u_cap.expect_feed(lanes, 1, 2048, 0, 576, 1152, 1728);
+      @(posedge clk_cfg);
+      refusals = 0;
+      do begin
+        u_cfg.access(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b1, error, read_data, aborted);
+        if (aborted) bench_fail("START after the core reset pulse cut by a clk_cfg reset");
+        if (error) refusals++;
+        if (refusals > 20) bench_fail("START refused 20 times after the core reset pulse");
+      end while (error);
+      start_seq = seq;
+      seq = seq + 1;
+      for (int i = 0; i < 8; i++) begin
+        next_beat(i == 0 ? 4000 : (2048 / lanes + 4) * 256 * 3 + 4000, data, last, taken_at);
+        if (i == 0) begin
+          $display("core reset pulse in region cycle %0d: START refused %0d times, start record %0d cycles after the reset",
+                   region, refusals, taken_at - out_of_reset);
+        end
+        if (data !== zero_beat(i, start_seq) || last !== (i == 0 || i == 7)) begin
+          bench_fail($sformatf("pulse in region cycle %0d: record beat %0d is 0x%016h (%s), last %0b, expected 0x%016h (%s)",
+                               region, i, data, describe(data), last, zero_beat(i, start_seq),
+                               describe(zero_beat(i, start_seq))));
+        end
+      end
+      check_idle_after(0, zero_beat(6, start_seq));
+    end
+
+    program_case();
+    replica_valid = 1'b0;
+    load_replica();
+    run_case(cycles);
+
+    // records waiting in the result FIFO, which the pulse must empty without showing a beat
+    u_res.mode = u_res.READY_LOW;
+    start_acquisition();
+    do begin
+      core_wait(100);
+      reg_read(REG_STATUS, status);
+    end while (status[0]);
+    start_acquisition();
+    core_reset_pulse(start_ack_edge + 600);
+    core_wait(20);
+    u_res.mode = u_res.READY_ALWAYS;
+    core_wait(100);
+    if (u_res.beat_data.size() != 0) bench_fail("result beat left after a core reset pulse");
+    seq = 0;
+    program_case();
+    replica_valid = 1'b0;
+    load_replica();
+    run_case(cycles);
+  endtask
+
   // cfg_ack, cfg_err and cfg_rdata stay 0 from the fifth clk_cfg edge of a reset until the next request
   bit cfg_quiet = 1'b0;
 
@@ -1291,6 +1423,7 @@ module ivanhoe_tre_tb;
     case (test_name)
       "workload":     watchdog_us = 200.0;
       "collisions":   watchdog_us = 200.0;
+      "reset_pulse":  watchdog_us = 200.0;
       default:        watchdog_us = 80.0;
     endcase
     bench_start();
@@ -1299,6 +1432,7 @@ module ivanhoe_tre_tb;
       "collisions":   run_collisions();
       "reset_core":   run_reset_core();
       "reset_cfg":    run_reset_cfg();
+      "reset_pulse":  run_reset_pulse();
       "refused":      run_refused();
       "backpressure": run_backpressure();
       "w1000":        run_w1000();
