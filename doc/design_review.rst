@@ -131,9 +131,11 @@ runs are named as in the testbench (``+test=NAME``). Flow runs are named as in t
      - Port stages released from the synchronizer output left reset before the logic behind them, so a request
        or beat in that window was taken while its logic was still in reset.
      - medium
-     - Each port stage is held in reset while either the synchronizer output or the last tree stage is
-       asserted, so ports enter reset first and leave it last.
-     - bench ``reset_core`` and ``reset_cfg``, an access in the first cycle after each reset
+     - Each port stage is held in reset while the synchronizer output or any tree stage on its branch is
+       asserted, so ports enter reset first and leave it last. The first fix joined only the synchronizer
+       output and the last stage, which left a one-edge gap after a pin pulse that no edge samples low.
+     - bench ``reset_core`` and ``reset_cfg``, an access in the first cycle after each reset; ``reset_pulse``,
+       which found the gap
    * - R18
      - The result link's 320 ps output budget appeared to leave 368 ps from the clock pin, less than the 375 ps
        of planned insertion.

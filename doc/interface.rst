@@ -132,8 +132,10 @@ stage resets every unit of the domain.
      - the same, in ``clk_cfg``
 
 The port stages are the capture input register, the result output stage and the register-port request stage. A
-port stage is held in reset while either the synchronizer output or the last tree stage is asserted, so it
-enters reset first and leaves it last. Only the valid, last and request levels of a port stage are reset.
+port stage is held in reset while the synchronizer output or any tree stage on its branch is asserted, so it
+enters reset first, leaves it last and stays in reset between. This holds for a pin pulse that no edge samples
+low too, where the synchronizer output falls before the last tree stage rises. Only the valid, last and
+request levels of a port stage are reset.
 Address, write-enable and data registers of the port stages have no reset, so no half-cleared payload can be
 presented.
 

@@ -26,7 +26,12 @@ module reset_tree #(
     end
   end
 
-  // port stages enter reset with the synchronizer and leave with the leaf
-  assign rst_port = {UNITS{rst_sync}} | rst;
+  // Port stages enter reset with the synchronizer and leave with the leaf. Every stage in between is included,
+  // because a pin pulse that no edge samples low releases the synchronizer before the leaf asserts.
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      rst_port[unit] = rst_sync | rst_root | rst_branch[unit * BRANCHES / UNITS] | rst[unit];
+    end
+  end
 
 endmodule
