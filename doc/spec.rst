@@ -437,6 +437,9 @@ this specification and the interface document, and compares every record with th
        requirement 2)
    * - ``reset_core``, ``reset_cfg``
      - each reset alone in mid-traffic, with an access on every port in the first cycle after it
+   * - ``reset_pulse``
+     - ``rst_core_n`` pulses that no clock edge samples low, during a partial drain and with result beats
+       waiting, each followed at once by a ``START``
    * - ``refused``
      - every refused request of the interface
    * - ``backpressure``
