@@ -65,6 +65,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 30 ps above zero, because routing and extraction moved the worst setup slack by tens of ps between
+# builds of the same netlist, and the port paths from res_ready came out at +4.3 ps with no margin.
+export SETUP_SLACK_MARGIN = 30
 
 # global route and antennas
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
