@@ -276,3 +276,44 @@ includes them too.
      - n/a
      - final netlist against the RTL: one job undecided behind 41 clock-gate copies; two jobs split at a folded
        netlist prove it in 22 s, and each fault tried fails one of them (equiv-1.rst)
+   * - reset-1
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``reset_pulse`` failed on synth-8's RTL: port stages out of reset for one edge after a pulse that no edge
+       samples; each port stage now held by every stage of its reset branch (reset-1.rst)
+   * - synth-9
+     - synthesis
+     - -65.9
+     - -797.3
+     - n/a
+     - n/a
+     - n/a
+     - 17,610.5
+     - 56,586
+     - the reset fix of reset-1; 15,635 registers as in synth-8 (reset-1.rst)
+   * - route-4
+     - route
+     - 4.3
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 19,961
+     - n/a
+     - synth-9 with the settings of signoff-4; ``res_ready`` into the result link at +4.3 ps (route-5.rst)
+   * - route-5
+     - route
+     - 37.1
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 19,936
+     - 64,727
+     - route-4 with repair aiming 30 ps above zero; 327.6 / 31.8 ps insertion and skew at SS (route-5.rst)
