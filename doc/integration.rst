@@ -5,7 +5,7 @@ IVANHOE-TRE is delivered as one flat hard macro, ``ivanhoe_tre``, for the modem'
 214.974 x 143.370 um with its origin at the lower-left corner. This document gives what chip integration needs
 beyond the interface document (IVANHOE-TRE interface): the views, the clock, reset, scan and power hook-up, the
 layers that the block uses, and the assumptions under which it was signed off. Figures are those of the final
-layout of route-3, signed off in signoff-3, with views checked in views-1.
+layout of route-5, signed off in signoff-5, with views checked in views-2.
 
 Views
 -----
@@ -37,8 +37,8 @@ timing, the check of the constraints, and a run of each check on a view with one
      - ``ivanhoe_tre.spef``
      - the routed parasitics, for both corners
    * - constraints
-     - ``ivanhoe_tre.sdc``
-     - mode ``func`` on the built tree, standing alone
+     - ``ivanhoe_tre_ss.sdc``, ``ivanhoe_tre_ff.sdc``
+     - mode ``func`` on the built tree at SS and at FF, each standing alone
    * - pin order
      - ``ivanhoe_tre.pins``
      - edge, centre and layer of every signal pin, equal to the committed ``doc/ivanhoe_tre.pins``
@@ -102,14 +102,14 @@ The pin order file gives the exact place of each bit.
 Clocks
 ------
 
-``clk_core`` enters on the south edge at the southwest corner, where a trunk of LVT buffers starts eastward. It
+``clk_core`` enters on the south edge at the southwest corner, where a trunk of SLVT buffers starts eastward. It
 clocks every register except the register port's own side, and all fifteen SRAMs. ``clk_cfg`` enters on the east
 edge and has its own small tree. The two clocks are asynchronous.
 
 The insertion delay below runs from the clock pin, driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, to
 every register and SRAM clock pin, without derates. Skew is the spread between the earliest and the latest sink.
 
-.. list-table:: Clock insertion and skew of route-3 (ps)
+.. list-table:: Clock insertion and skew of route-5 (ps)
    :header-rows: 1
 
    * - clock, corner
@@ -120,33 +120,33 @@ every register and SRAM clock pin, without derates. Skew is the spread between t
      - skew
    * - ``clk_core``, SS
      - 15,554
-     - 357.1
-     - 377.9
-     - 389.6
-     - 32.6
+     - 295.9
+     - 312.0
+     - 327.6
+     - 31.8
    * - ``clk_core``, FF
      - 15,554
-     - 222.8
-     - 237.7
-     - 248.0
-     - 25.2
+     - 202.1
+     - 214.1
+     - 226.1
+     - 24.0
    * - ``clk_cfg``, SS
      - 96
-     - 159.0
-     - 160.1
-     - 160.7
-     - 1.7
+     - 121.1
+     - 121.9
+     - 123.5
+     - 2.5
    * - ``clk_cfg``, FF
      - 96
-     - 91.8
-     - 93.2
-     - 96.8
-     - 5.1
+     - 78.6
+     - 79.2
+     - 80.1
+     - 1.5
 
-The ``clk_core`` insertion at SS is 9.6 ps over the 380 ps of the specification. The timing models state the
-tree's latency from the pin itself, without a driver, as clock-tree arcs at a clock transition of 0 ps:
-323.4 to 373.7 ps at SS and 208.1 to 240.7 ps at FF for ``clk_core``, and 128.8 to 139.8 ps at SS and 78.3 to
-87.8 ps at FF for ``clk_cfg``. A top's tree builder that reads these arcs balances the block's clock pin by them.
+The ``clk_core`` insertion at SS leaves 52.4 ps of the 380 ps of the specification. The timing models state
+the tree's latency from the pin itself, without a driver, as clock-tree arcs at a rising clock transition of
+0 ps: 266.5 to 312.4 ps at SS and 187.7 to 219.1 ps at FF for ``clk_core``, and 100.2
+to 107.9 ps at SS and 68.6 to 72.9 ps at FF for ``clk_cfg``. A top's tree builder that reads these arcs balances the block's clock pin by them.
 
 The modem's registers that exchange data with the block must be clocked at the block's mean register arrival,
 because the port budgets count from it (see Port budgets). The latency from the ``clk_core`` pin is therefore
@@ -192,9 +192,11 @@ Every minimum is 0, so a change at an input pin no earlier than that mean arriva
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. The hand-off constraints name the
 reference of every budget as a register clock pin (``set_input_delay`` and ``set_output_delay`` with
-``-reference_pin``), chosen as the ``clk_core`` or ``clk_cfg`` register whose arrival lies nearest the mean at SS
-and FF together. That pin is renamed by every new layout, and the constraints are rebuilt with it. Read with the
-netlist and the SPEF alone, they give every port slack of the project's constraints within 1 ps at SS and FF.
+``-reference_pin``), chosen as the ``clk_core`` or ``clk_cfg`` register whose arrival lies nearest the mean at
+that corner, so each corner has its own file. A single pin for both corners was 1.3 ps off the mean at FF
+(views-2). The pins change with every new layout, and the constraints are rebuilt with them. Read with the
+netlist and the SPEF alone, each file gives every port slack of the project's constraints at its corner within
+1 ps.
 
 The timing models state the same ports against the clock pin instead. A top that times the block by its models
 and balances its own registers to the block's mean arrival sees the budgets above.
@@ -261,7 +263,7 @@ assumed to run east to west at a pitch of 40 um for each net, ``VSS`` at *y* = 4
 *y* = 20 + 40k um from the block's south edge. That gives 120 feed points on ``VSS`` and 156 on ``VDD``. A modem
 grid with another pitch or offset must be analyzed again with the block.
 
-.. list-table:: Static IR drop below the feed points (signoff-3, estimates)
+.. list-table:: Static IR drop below the feed points (signoff-5, estimates)
    :header-rows: 1
 
    * - rail
@@ -269,19 +271,20 @@ grid with another pitch or offset must be analyzed again with the block.
      - share of the 3% limit
      - left to the modem's grid
    * - ``VDD``
-     - 5.8 mV, 0.83%
-     - 28%
-     - 2.17%, 15.2 mV
+     - 6.2 mV, 0.88%
+     - 29%
+     - 2.12%, 14.8 mV
    * - ``VSS``
-     - 10.5 mV, 1.49%
-     - 50%
-     - 1.51%, 10.5 mV
+     - 11.7 mV, 1.67%
+     - 56%
+     - 1.33%, 9.3 mV
 
-The worst ``VDD`` point lies at the replica SRAM and the worst ``VSS`` point near a clock leaf buffer at the south
-edge (46.98, 4.86 um). The drop rests on the block's power on the sign-off workload, 125.8 mW at the typical
-corner of which 77.7 mW is in the SRAMs, and the SRAM share comes from the typical-only views and the power
-assumed for each memory (1.5 mW for a ``fakeram_256x64``, 0.8 mW for a ``fakeram7_256x32``). The modem's grid,
-its vias down to M7 and its bumps must keep their own drop within the part that is left on each rail.
+The worst ``VDD`` point lies near a clock leaf buffer of the north-west tap (73.44, 88.83 um) and the worst
+``VSS`` point at the last trunk buffer on the south edge (137.27, 1.62 um). The drop rests on the block's power on
+the sign-off workload, 125.4 mW at the typical corner of which 77.7 mW is in the SRAMs, and the SRAM share comes
+from the typical-only views and the power assumed for each memory (1.5 mW for a ``fakeram_256x64``, 0.8 mW for a
+``fakeram7_256x32``). The modem's grid, its vias down to M7 and its bumps must keep their own drop within the part
+that is left on each rail.
 
 Routing and keep-outs
 ---------------------
@@ -318,16 +321,16 @@ Sign-off assumptions
    * - SRAMs
      - typical-only Liberty views, so every SRAM arc, the SRAM power and the SRAM clock-pin loads are estimates
 
-.. list-table:: Sign-off figures (signoff-3)
+.. list-table:: Sign-off figures (signoff-5)
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack, worst mode and corner
-     - 23.8 ps (SS, ``func``)
+     - 36.8 ps (SS, ``func``)
    * - hold slack, worst mode and corner
-     - 5.0 ps (FF)
+     - 5.5 ps (FF)
    * - static IR drop, worst rail
-     - 1.49% (``VSS``), estimate
+     - 1.67% (``VSS``), estimate
    * - utilization after routing
-     - 67.0%
+     - 66.3%

@@ -4,7 +4,7 @@ VIEWS_SDC = constraints/ivanhoe_tre.sdc
 VIEWS_PINS = doc/ivanhoe_tre.pins
 VIEWS_EXE = $(or $(OPENROAD_EXE),openroad)
 VIEWS_THREADS = 4
-VIEWS = $(addprefix $(VIEWS_DIR)/ivanhoe_tre,.gds .lef _ss.lib _ff.lib .v .spef .sdc .pins)
+VIEWS = $(addprefix $(VIEWS_DIR)/ivanhoe_tre,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc .pins)
 VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
 VIEWS_SPEF = $(VIEWS_RESULTS)/6_final.spef
 
@@ -39,10 +39,12 @@ $(VIEWS_DIR)/ivanhoe_tre_%.lib: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_SDC) flow/vie
 
 $(VIEWS_DIR)/ivanhoe_tre_ff.lib: | $(VIEWS_DIR)/ivanhoe_tre_ss.lib
 
-$(VIEWS_DIR)/ivanhoe_tre.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_SDC) flow/views_sdc.tcl flow/views_load.tcl \
+$(VIEWS_DIR)/ivanhoe_tre_%.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_SDC) flow/views_sdc.tcl flow/views_load.tcl \
 		| $(VIEWS_DIR)/ivanhoe_tre_ff.lib
-	$(call views_session,VIEWS_CORNER="ss ff" VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
-	    VIEWS_SDC_OUT=$@,flow/views_sdc.tcl,sdc)
+	$(call views_session,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_SDC_OUT=$@,flow/views_sdc.tcl,sdc_$*)
+
+$(VIEWS_DIR)/ivanhoe_tre_ff.sdc: | $(VIEWS_DIR)/ivanhoe_tre_ss.sdc
 
 # pin order, and the committed copy that the views are checked against
 $(VIEWS_DIR)/ivanhoe_tre.pins: $(VIEWS_DEF) scripts/pin_order.py
@@ -84,9 +86,10 @@ $(VIEWS_CHECKS)/slacks_%.txt: $(VIEWS_DIR)/ivanhoe_tre.v $(VIEWS_DIR)/ivanhoe_tr
 	mkdir -p $(VIEWS_CHECKS)
 	$(call sdc_check,$*,project,$(VIEWS_SDC),project) || { tail -20 $(VIEWS_CHECKS)/sdc_project_$*.log; exit 1; }
 
-views-sdc-check: $(VIEWS_DIR)/ivanhoe_tre.sdc $(VIEWS_CHECKS)/slacks_ss.txt $(VIEWS_CHECKS)/slacks_ff.txt
+views-sdc-check: $(VIEWS_DIR)/ivanhoe_tre_ss.sdc $(VIEWS_DIR)/ivanhoe_tre_ff.sdc $(VIEWS_CHECKS)/slacks_ss.txt \
+		$(VIEWS_CHECKS)/slacks_ff.txt
 	for corner in ss ff; do \
-	    $(call sdc_check,$$corner,handoff,$(VIEWS_DIR)/ivanhoe_tre.sdc,handoff); status=$$?; \
+	    $(call sdc_check,$$corner,handoff,$(VIEWS_DIR)/ivanhoe_tre_$$corner.sdc,handoff); status=$$?; \
 	    grep -E '^(PASS|FAIL|worst)' -A10 $(VIEWS_CHECKS)/sdc_handoff_$$corner.log | grep -v '^\[' ; \
 	    [ $$status -eq 0 ] || failed=1; \
 	done; exit $${failed:-0}
@@ -109,8 +112,8 @@ views-check-bad: $(VIEWS) $(VIEWS_CHECKS)/flat_ss.txt $(VIEWS_CHECKS)/slacks_ss.
 	    $(VIEWS_CHECKS)/flat_ss.txt > $(VIEWS_BAD)/lib_arc.log; then \
 	    echo "the model check passed an edited arc"; exit 1; fi
 	grep -E 'FAIL' $(VIEWS_BAD)/lib_arc.log
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/ivanhoe_tre.sdc > $(VIEWS_BAD)/ivanhoe_tre.sdc
-	if $(call sdc_check,ss,handoff,$(VIEWS_BAD)/ivanhoe_tre.sdc,bad); then \
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/ivanhoe_tre_ss.sdc > $(VIEWS_BAD)/ivanhoe_tre_ss.sdc
+	if $(call sdc_check,ss,handoff,$(VIEWS_BAD)/ivanhoe_tre_ss.sdc,bad); then \
 	    echo "the constraints check passed budgets without reference pins"; exit 1; fi
 	grep -E '^FAIL' -A3 $(VIEWS_CHECKS)/sdc_bad_ss.log
 

@@ -317,3 +317,24 @@ includes them too.
      - 19,936
      - 64,727
      - route-4 with repair aiming 30 ps above zero; 327.6 / 31.8 ps insertion and skew at SS (route-5.rst)
+   * - signoff-5
+     - sign-off
+     - 36.8
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,936
+     - 56,571
+     - SIGNOFF PASS, 29 checks, on route-5; every own script passes; IR 1.67% (signoff-5.rst)
+   * - views-2
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - views of route-5; hand-off constraints 1.3 ps off at FF with one file for both corners, within 0.45 ps
+       with one file a corner (views-2.rst)

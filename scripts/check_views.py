@@ -22,7 +22,8 @@ VALID_OUTPUT = "res_valid"
 SUPPLIES = ("VDD", "VSS")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 FREE_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
-VIEW_FILES = [DESIGN + suffix for suffix in (".gds", ".lef", "_ss.lib", "_ff.lib", ".v", ".spef", ".sdc", ".pins")]
+VIEW_FILES = [DESIGN + suffix for suffix in (".gds", ".lef", "_ss.lib", "_ff.lib", ".v", ".spef", "_ss.sdc", "_ff.sdc",
+                                              ".pins")]
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 SPOILS = ("moved_pin", "gds_m8", "lef_m8")
 
@@ -423,20 +424,22 @@ def check(arguments):
     else:
         result(False, f"{CLOCK} to {VALID_OUTPUT}: no arc in the {'SS' if not slow else 'FF'} model")
 
-    # constraints that stand alone
-    constraints = open(f"{views}/{DESIGN}.sdc").read()
-    sourced = re.findall(r"^\s*source\s+(\S+)", constraints, re.M)
-    references = {braced or bare for braced, bare in
-                  re.findall(r"-reference_pin\s+\[get_pins\s+(?:\{([^}]*)\}|([^\s\]]+))\]", constraints)}
+    # constraints that stand alone, one file a corner
     instances = {name.lstrip("\\"): cell for cell, name in
                  re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", open(f"{views}/{DESIGN}.v").read(), re.M)}
-    absent = [pin for pin in references if not re.match(r"(S?DFF|SDF)", instances.get(pin.rsplit("/", 1)[0], "")) or
-              pin.rsplit("/", 1)[-1] != "CLK"]
-    result(not sourced and references and not absent,
-           f"SDC sources no file and references port budgets to {len(references)} register clock pins "
-           f"of the netlist ({listed(references, 2)})"
-           f"{', sources ' + ' '.join(sourced) if sourced else ''}"
-           f"{', no register clock pin ' + listed(absent) if absent else ''}")
+    for corner in ("ss", "ff"):
+        constraints = open(f"{views}/{DESIGN}_{corner}.sdc").read()
+        sourced = re.findall(r"^\s*source\s+(\S+)", constraints, re.M)
+        references = {braced or bare for braced, bare in
+                      re.findall(r"-reference_pin\s+\[get_pins\s+(?:\{([^}]*)\}|([^\s\]]+))\]", constraints)}
+        absent = [pin for pin in references
+                  if not re.match(r"(S?DFF|SDF)", instances.get(pin.rsplit("/", 1)[0], "")) or
+                  pin.rsplit("/", 1)[-1] != "CLK"]
+        result(not sourced and references and not absent,
+               f"{DESIGN}_{corner}.sdc sources no file and references port budgets to {len(references)} register "
+               f"clock pins of the netlist ({listed(references, 2)})"
+               f"{', sources ' + ' '.join(sourced) if sourced else ''}"
+               f"{', no register clock pin ' + listed(absent) if absent else ''}")
 
     # pin order
     built = open(f"{views}/{DESIGN}.pins").read()
