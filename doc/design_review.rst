@@ -89,8 +89,8 @@ runs are named as in the testbench (``+test=NAME``). Flow runs are named as in t
      - high
      - Stages are budgeted in LVT at about 15 levels, and the lane MAC, derotators, DFT, magnitude square and
        score adder are pipelined to it.
-     - place-1 (-23.6 ps at SS), synth-7, signoff-4 (9.8% SLVT of 64,784 cells by the Vt script, with the
-       SLVT clock tree)
+     - place-1 (-23.6 ps at SS), synth-7, route-5 and signoff-6 (8.9% SLVT of 64,727 cells by the Vt script,
+       with the SLVT clock tree)
    * - R12
      - Below a hand-built trunk the tree builder balances gated branches coarsely, and an SRAM clock pin hung on
        a built leaf breaks the 60 ps clock-slew limit.
@@ -98,7 +98,8 @@ runs are named as in the testbench (``+test=NAME``). Flow runs are named as in t
      - Every gated net is listed to the tree builder, clock gates are cloned per tap, SRAM clock pins are sinks
        from the start with their own leaf buffers. Clock buffers and gates are SLVT, and the SRAM clock
        arrivals are balanced to the flops of their tap.
-     - cts-2, cts-3 and signoff-4 with the project's clock script (insertion 329.2 ps and skew 30.4 ps at SS)
+     - cts-2, cts-3, route-5 and signoff-6 with the project's clock script (insertion 327.6 ps and skew 31.8 ps
+       at SS)
    * - R13
      - Five columns of capture banks with channels on every side were 120.6 um wide, the combiner banks could
        not face south in R0 or MY, and the bank-mux site fell inside a bank.

@@ -338,3 +338,14 @@ includes them too.
      - n/a
      - views of route-5; hand-off constraints 1.3 ps off at FF with one file for both corners, within 0.45 ps
        with one file a corner (views-2.rst)
+   * - signoff-6
+     - sign-off
+     - 36.8
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,936
+     - 56,571
+     - ``make signoff`` from a clean checkout of 8cfea14: SIGNOFF PASS, 30 checks, every own script passes
+       (signoff-6.rst)
