@@ -349,3 +349,13 @@ includes them too.
      - 56,571
      - ``make signoff`` from a clean checkout of 8cfea14: SIGNOFF PASS, 30 checks, every own script passes
        (signoff-6.rst)
+   * - release-1
+     - sign-off
+     - 36.8
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,936
+     - 56,571
+     - release bars on signoff-6's build of 8cfea14: SIGNOFF PASS, 30 checks, nothing open (release-1.rst)

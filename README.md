@@ -4,34 +4,41 @@ IVANHOE-TRE is the SSB timing-recovery engine of a 5G handset modem's DRX wake-u
 front end loads up to four SSB bursts into the engine, which finds their timing and frequency offset with 32
 correlator lanes, an 8-point DFT per lane and a non-coherent score over the bursts, then refines both in a
 tracking loop and reports the sleep-clock drift. It is delivered as one hard macro, `ivanhoe_tre`, in ASAP7 at
-1.41 GHz (709 ps), with fifteen SRAMs. The RTL is frozen (synth-8), and the outline with it.
+1.41 GHz (709 ps), with fifteen SRAMs. The RTL was frozen at synth-8 and changed once since, in synth-9, to close
+a gap in the port resets that the `reset_pulse` run found (`runs/reset-1.rst`). The outline is unchanged.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the rebuilt layout (`runs/signoff-4.rst`,
-commit ec5bc4c's parent e8e2eb0), and the clock now meets its insertion limit. The direct proof of the final netlist
-against the RTL is still undecided and stands in `signoff/pending`, and `make signoff` has not yet been run as a
-whole from a clean checkout.
+**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit 8cfea14 gives SIGNOFF PASS
+with every own script passing (`runs/signoff-6.rst`), and `signoff/pending` is empty. Release 1.0 is built from
+commit 8cfea14 and signed off by signoff-6. The release run on the same build (`--release`) also gives SIGNOFF
+PASS with nothing open (`runs/release-1.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +58.1 ps (SS), hold +6.5 ps (FF) | signoff-4 |
-| `window_cycles` | at most 16,384 | 16,384 | bench `workload` |
-| `burst_cycles` | at most 16,384 | 16,384 | bench `workload` |
-| collisions: results and cycle growth | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions` |
-| cells | planned about 56,300 at 32 lanes, at most 113,000 (spec, Size) | 56,307 synthesized at 32 lanes, 71,106 placed with scan, tree and repair | synth-8, route-3 |
-| clk_core insertion at SS / FF | at most 380 ps | 329.2 / 228.5 ps, skew 30.4 / 22.4 ps | signoff-4, `scripts/clock_report.tcl` |
-| clk_core skew at SS / FF | at most 60 ps | 32.6 / 25.2 ps | route-3 |
-| SLVT share | at most 32% | 8.1% of standard cells | route-3, `scripts/vt_mix.py` |
-| utilization at the floorplan | 63% | 63.00% | route-3 |
-| outline | 1.5:1 | 214.974 x 143.370 um (1.499:1) | route-3 |
-| router markers, overflow after detailed routing | none | 0 | route-3 |
-| broadcast depth | 4 cycles | 4 on 32 of 32 lanes | synth-8, `scripts/broadcast_depth.py` |
-| `stall` and `broadcast` path groups, SS and FF | reported apart, no exception | met at both corners | `scripts/path_groups.tcl` |
-| static IR drop, feed points at the modem's M8 crossings | 3% per rail | 1.49% (10.5 mV) | signoff-3 |
-| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS | signoff-4 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off |
-| coverage | 90% of lines and branches | 97.8% and 97.9% | sign-off |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +36.8 ps (SS), hold +5.5 ps (FF) | signoff-6 |
+| `window_cycles` | at most 16,384 | 16,384 | bench `workload`, signoff-5 |
+| `burst_cycles` | at most 16,384 | 16,384 | bench `workload`, signoff-5 |
+| collisions: results and cycle growth (additional requirement 2) | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions`, signoff-5 |
+| `stall` and `broadcast` path groups, SS and FF (additional requirement 1) | reported apart, no exception | SS setup +173.2 / +45.9 ps, FF hold +10.1 / +8.9 ps | route-5, `scripts/path_groups.tcl` |
+| cells | planned about 56,300 at 32 lanes, at most 113,000 (spec, Size) | 56,586 synthesized, 64,727 standard cells after layout | synth-9, route-5 |
+| clk_core insertion at SS / FF | at most 380 ps | 327.6 / 226.1 ps | route-5, `scripts/clock_report.tcl` |
+| clk_core skew at SS / FF | at most 60 ps | 31.8 / 24.0 ps | route-5, `scripts/clock_report.tcl` |
+| SLVT share | at most 32% | 8.9% of standard cells | route-5, `scripts/vt_mix.py` |
+| utilization at the floorplan | 63% | 63.00% | route-5, floorplan check |
+| outline | 1.5:1, at most 30,821 um2 | 214.974 x 143.370 um (1.499:1), 30,821 um2 | signoff-6 |
+| router markers after detailed routing | none | 0 | route-5 |
+| broadcast depth | 4 cycles | 4 on 32 of 32 lanes | synth-9, `scripts/broadcast_depth.py` |
+| final netlist against the RTL | proved equal | equal, two jobs joined at the folded netlist | equiv-1, route-5 |
+| scan shift through every chain | every chain | 16 of 16 chains | route-5, `make final-scan-sim` |
+| static IR drop, feed points at the modem's M8 crossings | 3% per rail | VDD 0.88%, VSS 1.67% (estimates) | signoff-6 |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS | signoff-6 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | signoff-6 |
+| coverage | 90% of lines and branches | 97.8% and 97.9% | signoff-6 |
+
+Figures come from commit 8cfea14 (route-5, equal in signoff-5 and signoff-6). The sign-off command `signoff`,
+installed on the machine, is a tool that the project needs, and only its SIGNOFF PASS counts as signed off. The
+tools that synthesize, place and route, simulate and prove equivalence are named in `tools/README.rst`.
 
 ## Documents
 
@@ -57,5 +64,5 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
 | `make eco` | an ECO round on the routed database, as a variant of its own |
-| `make views` | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC and pin order in `build/views/` |
+| `make views` | GDS, LEF, SS and FF timing models, netlist, SPEF, SS and FF constraints and pin order in `build/views/` |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
