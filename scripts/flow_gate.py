@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -37,11 +38,30 @@ def listed(key, rows):
     return any(fnmatch.fnmatchcase(key, pattern) for pattern in rows)
 
 
+def eco_route(log, rows):
+    """the router's last count of violations in the log of an ECO on the routed database"""
+    counts = re.findall(r"Number of violations = (\d+)", Path(log).read_text()) if Path(log).exists() else []
+    key = "flow_eco_route_markers"
+    if not counts:
+        print(f"FAIL ECO router violations: no count in {log}")
+        return 1
+    value = int(counts[-1])
+    if value == 0:
+        print(f"pass ECO router violations: {value}")
+        return 0
+    if listed(key, rows):
+        print(f"open ECO router violations: {value} (listed as {key})")
+        return 0
+    print(f"FAIL ECO router violations: {value}, and {key} is not listed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold the flow's results to the pending list")
     parser.add_argument("logs", help="the flow's log folder with the stage metrics (*.json)")
     parser.add_argument("--until", choices=STAGE_ORDER, required=True, help="last stage that must have run")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco-log", help="log of an ECO on the final database, which has no route stages of its own")
     args = parser.parse_args()
 
     rows = pending_rows(args.pending) if Path(args.pending).exists() else {}
@@ -49,6 +69,8 @@ def main():
     failures = 0
     for label, stage_file, metric, key, passes in CHECKS:
         if STAGE_ORDER.index(STAGE_OF_FILE[stage_file]) > last:
+            continue
+        if args.eco_log and STAGE_OF_FILE[stage_file] != "final":
             continue
         path = Path(args.logs) / f"{stage_file}.json"
         if not path.exists():
@@ -73,6 +95,9 @@ def main():
         if errors:
             print(f"FAIL {stage_file}: {errors} flow errors")
             failures += 1
+
+    if args.eco_log:
+        failures += eco_route(args.eco_log, rows)
 
     print(f"{failures} failures")
     return 1 if failures else 0
