@@ -67,7 +67,9 @@ comma := ,
 
 # equivalence of the final netlist with the RTL
 # The router sizes and buffers with every flavour, so the job reads the SLVT libraries as well.
-FINAL_EQUIV_DIR := build/equiv_final
+FINAL_EQUIV_DIR ?= build/equiv_final
+# the synthesized netlist that the layout started from, the last stage of the hints
+FINAL_EQUIV_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 FINAL_EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
 	$(foreach flavour,LVT RVT SLVT,\
 	    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -112,7 +114,7 @@ final-equiv: $(FINAL_EQUIV_DIR)/in/ref.v
 	python3 scripts/fold_clock_gates.py $(FINAL_EQUIV_DIR)/copies/in/ivanhoe_tre.v $(FINAL_EQUIV_DIR)/in/folded.v
 	cp $(FINAL_EQUIV_DIR)/in/folded.v $(FINAL_EQUIV_DIR)/copies/in/folded.v
 	cp -r $(SYNTH_DIR)/equiv/in/hints $(FINAL_EQUIV_DIR)/in/hints
-	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FLOW_RESULTS)/1_2_yosys.v > $(FINAL_EQUIV_DIR)/in/hints/synthesized.v
+	perl -0pe '$(FINAL_EQUIV_STRIP)' $(FINAL_EQUIV_SYNTH) > $(FINAL_EQUIV_DIR)/in/hints/synthesized.v
 	printf '%s\n' \
 	    "middle cells cells.v ivanhoe_tre" \
 	    "middle adders adders.v ivanhoe_tre" \
