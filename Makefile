@@ -9,8 +9,10 @@ synth: build/synth/ivanhoe_tre.v
 include tools/tools.mk
 include tools/reset_sim.mk
 include tools/scan_sim.mk
+include tools/drop_counter.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # own checks on the synthesized netlist
 .PHONY: check-netlist
