@@ -75,38 +75,49 @@ path-groups:
 ir-sources:
 	python3 scripts/ir_sources.py $(PLACED_DEF)
 
-# sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own scripts
+# sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own scripts, for
+# release 1.0 and then for the release 1.1 ECO on its layout
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 .PHONY: signoff signoff-own final-vt-mix final-flow-gate final-clock-gates final-scan-sim final-clock-report
 SIGNOFF_OWN_CHECKS = check-floorplan check-netlist reset-sim final-equiv final-vt-mix final-flow-gate \
-	final-clock-gates final-scan-sim path-groups final-clock-report views
+	final-clock-gates final-scan-sim path-groups final-clock-report views views-checks
+ECO1_SIGNOFF_CONFIG := signoff/ivanhoe_tre_eco1.toml
+ECO1_OWN_CHECKS = drop-counter-test eco1-check-floorplan eco1-check-netlist eco1-reset-sim eco1-final-equiv \
+	eco1-vt-mix eco1-flow-gate eco1-clock-gates eco1-scan-sim eco1-path-groups eco1-clock-report eco1-views \
+	eco1-views-checks
 SIGNOFF_CHECKS_DIR = build/checks/signoff
 
 # Every own check runs after a failed sign-off too. The target fails unless the command printed SIGNOFF PASS
-# and every own check passed, and it ends with one line for each.
+# on both configurations and every own check passed, and it ends with one line for each.
 signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final views
 	rm -rf $(SIGNOFF_CHECKS_DIR)
 	mkdir -p $(SIGNOFF_CHECKS_DIR)
 	signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; tail -n 30 build/signoff.log
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-layout eco1-views
+	signoff run $(ECO1_SIGNOFF_CONFIG) > build/signoff_eco1.log 2>&1; tail -n 30 build/signoff_eco1.log
 	$(MAKE) signoff-own
 
 signoff-own:
 	mkdir -p $(SIGNOFF_CHECKS_DIR)
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_CHECKS_DIR)/$$check.log 2>&1; \
 	    echo $$? > $(SIGNOFF_CHECKS_DIR)/$$check.status; \
 	done
-	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff.log 2>/dev/null | tail -n 1); \
-	failed=0; \
+	@failed=0; \
 	echo "summary of make signoff"; \
-	case "$$verdict" in \
-	    "SIGNOFF PASS"*) echo "  PASS  signoff command";; \
-	    *) echo "  FAIL  signoff command: $${verdict:-no verdict in build/signoff.log}"; failed=1;; \
-	esac; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	for run in signoff:release-1.0 signoff_eco1:release-1.1; do \
+	    log=build/$${run%%:*}.log; \
+	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log 2>/dev/null | tail -n 1); \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS"*) echo "  PASS  signoff command, $${run#*:}";; \
+	        *) echo "  FAIL  signoff command, $${run#*:}: $${verdict:-no verdict in $$log}"; failed=1;; \
+	    esac; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS); do \
 	    if [ "$$(cat $(SIGNOFF_CHECKS_DIR)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        echo "  PASS  $$check"; \
 	    else \

@@ -51,8 +51,11 @@ ECO1_FINAL_DEF = $(ECO1_RESULTS)/6_final.def
 ECO1_FINAL_SPEF = $(ECO1_RESULTS)/6_final.spef
 
 .PHONY: eco1-views eco1-views-checks
+# the ECO keeps the abstract and the pin order of release 1.0
 eco1-views:
 	$(MAKE) views FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
+	cmp build/views/ivanhoe_tre.lef $(ECO1_VIEWS)/ivanhoe_tre.lef
+	cmp build/views/ivanhoe_tre.pins $(ECO1_VIEWS)/ivanhoe_tre.pins
 
 eco1-views-checks:
 	$(MAKE) views-checks FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
