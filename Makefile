@@ -24,7 +24,7 @@ check-netlist: build/synth/ivanhoe_tre.v
 SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-eco1
 # each step in a make of its own, so that every step sees the files that the steps before it wrote
 ci:
 	$(MAKE) ci-function
@@ -34,6 +34,7 @@ ci:
 	$(MAKE) check-placed
 	$(MAKE) ci-layout
 	$(MAKE) ci-equiv
+	$(MAKE) ci-eco1
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
@@ -54,6 +55,16 @@ ci-equiv:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# release 1.1: the patched sources, the unit test, the ECO on the routed layout that ci-flow made, the flow gate,
+# sign-off's function, frozen and layout checks on the ECO, and the equivalence of its netlist with the RTL
+ci-eco1:
+	$(MAKE) eco1-synth drop-counter-test
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-flow-gate
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,frozen,placement,macros,grid,routing -j 8 \
+	    --out build/signoff/eco1_ci
+	$(MAKE) eco1-final-equiv
 
 # own checks on the placed design
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
