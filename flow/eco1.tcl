@@ -366,6 +366,9 @@ dict for { name net } $changed {
   }
 }
 note $report "nets routed again: [dict size $changed]"
+set channel [open $::env(REPORTS_DIR)/6_eco1_nets.txt w]
+puts $channel [join [lsort [dict keys $changed]] \n]
+close $channel
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_route_drc.rpt -verbose 1
 
