@@ -165,6 +165,10 @@ In ``func``, ``test_mode`` and ``scan_en`` are held low. In ``shift``, both are 
 the 100 MHz shift clock, the reset synchronizers are bypassed, and every clock gate is open through its test
 enable. There is no separate capture mode.
 
+Every register takes scan data in ``shift``, so after a shift the registers, ``CAP_DROPPED`` included, hold
+whatever the chains left in them. A saturated ``CAP_DROPPED`` is not kept through a shift. A core reset in
+``func`` brings every register back to its reset value.
+
 Register port
 -------------
 
@@ -200,8 +204,8 @@ in the table of refusals is answered with ``cfg_err`` and has no effect. Reads h
    * - 0x0000
      - ``ID``
      - RO
-     - 0x1A7E_01nn
-     - [31:16] 0x1A7E, [15:8] version 0x01, [7:0] ``LANES``
+     - 0x1A7E_02nn
+     - [31:16] 0x1A7E, [15:8] revision 0x02, [7:0] ``LANES``
    * - 0x0001
      - ``CTRL``
      - WO
@@ -268,7 +272,7 @@ in the table of refusals is answered with ``cfg_err`` and has no effect. Reads h
      - ``CAP_DROPPED``
      - RO
      - 0
-     - [31:0] beats dropped because no slot was armed, wrapping
+     - [31:0] beats dropped because no slot was armed, holding at 0xFFFF_FFFF
    * - 0x0018
      - ``STALLS``
      - RO
@@ -288,6 +292,11 @@ in the table of refusals is answered with ``cfg_err`` and has no effect. Reads h
 
 ``LANES`` is the number of correlator lanes of the build. Fields not listed read as 0 and are ignored on write.
 ``BURSTS``, the number of bursts, is the field plus one.
+
+The table gives release 1.1. Release 1.0 differs in two registers: its ``ID`` reads 0x1A7E_01nn, and its
+``CAP_DROPPED`` wraps from 0xFFFF_FFFF to 0. At one beat per ``clk_core`` cycle a 32-bit count wraps in about
+3 s, which is shorter than a long sleep, so release 1.1 holds the count at all ones. A core reset clears it,
+also when it is saturated.
 
 Refused requests
 ----------------

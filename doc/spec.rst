@@ -464,3 +464,78 @@ The project's own scripts cover what sign-off does not measure: the four-state r
 output unknown after reset), the scan shift simulation through every chain, the clock-gate test enables, the
 Vt mix, the replica broadcast depth, the ``stall`` and ``broadcast`` path groups at SS and FF (additional
 requirement 1), the clock insertion delay and skew, the floorplan and scan targets, and the IR feed points.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two registers and is made as a functional ECO on the routed layout of release 1.0. Release
+1.0 stays as it was signed off: its sources, flow and database are rebuilt unchanged, and the change is applied
+to a copy of the sources and to the release 1.0 final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - register
+     - release 1.0
+     - release 1.1
+   * - ``ID`` [15:8]
+     - 0x01
+     - 0x02
+   * - ``CAP_DROPPED``
+     - wraps from 0xFFFF_FFFF to 0
+     - holds at 0xFFFF_FFFF until a core reset
+
+The drop counter's clock-gate enable ``rst || (beat_valid && !armed)`` becomes
+``rst || (beat_valid && !armed && !full)``, where ``full`` is the AND of the 32 count bits. Only the drop term is
+qualified. The count clears on a gated edge, so a qualifier on the whole enable would keep a saturated count
+through a core reset. No register is added or removed. The counter's width is the parameter ``DROP_WIDTH`` of
+the capture unit, 32 in the design, so that a unit test can saturate a narrow copy.
+
+Sources
+~~~~~~~
+
+The patches in ``eco/`` change the capture unit, the register file and the ``ID`` checks of the testbench. The
+build applies them to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``, and the copy is synthesized as the
+reference for equivalence (56,416 cells, against 56,586 for release 1.0). Synthesis of the copy is not laid out.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The ECO script ``flow/eco1.tcl`` runs on the release 1.0 final database and finds every object by the name that
+the RTL gives it. ASAP7's scan flop has only an inverted output, so each register is read from its ``QN`` net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - change
+     - cells
+     - function
+   * - drop counter
+     - 8 NOR4, 2 NAND4, NOR2, NAND2, AND2
+     - ``full`` from the inverted outputs of ``u_front.u_capture.cap_dropped``; ``hold_n = !(full && !rst)``
+       with the inverted output of the front leaf of the core reset tree; the old enable logic drives a new net,
+       and ``old && hold_n`` drives the gate's enable net
+   * - ``ID``
+     - 4 NAND4, NOR4, NAND3, INV, AND2, OR2
+     - ``select`` is high when ``u_cfg_port.reg_addr`` is 0, ``reg_we`` is low and no replica access is
+       pending; the D input of ``u_cfg_port.answer_rdata[8]`` takes ``old && !select`` and that of bit 9
+       ``old || select``
+
+``old && (rst || !full)`` equals the RTL's enable. A read of address 0 with ``reg_we`` low and no replica access
+pending is exactly the case in which the answer carries the ``ID`` value, because no refusal applies to a read
+of ``ID``. In that case the release 1.0 logic gives bit 8 set and bit 9 clear.
+
+Each new cell starts at the centre of the existing pins on its nets (nets with more than eight pins, such as the
+reset, are left out) and takes the nearest free sites. Only the fillers within 1 um of those points are removed,
+every existing cell is locked while the new cells are legalized, and the gaps left are filled again. The script
+stops if any existing cell has moved or changed its master. The wires of every net whose pins changed are
+removed, and those nets are routed again by an incremental global route and a detailed route, which may also
+move neighbouring wires.
+
+The sign-off configuration of release 1.1 includes the locked limits unchanged and holds the ECO layout to the
+release 1.0 final DEF: ports, pins, pin order, outline, clock tree and the placement of every existing cell.
+Its goals bound the cells added (22), removed, resized and moved (none) and the nets routed again (85). The net
+bound is the 76 nets whose pins change plus three times the three neighbours that the trial run moved, and was
+set before the final run.

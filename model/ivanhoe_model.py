@@ -266,6 +266,21 @@ def result_beats(seq, stalls, peaks, locked, tau, freq, rate, drift):
     return beats
 
 
+# registers
+# Release 1.1 reads revision 0x02 in ID and holds CAP_DROPPED at all ones, where release 1.0 read 0x01 and
+# wrapped.
+
+def id_value(lanes, revision=0x02):
+    return (0x1A7E << 16) | (revision << 8) | lanes
+
+
+def dropped_after(count, beats, width=32, saturating=True):
+    total = count + beats
+    if saturating:
+        return min(total, (1 << width) - 1)
+    return total % (1 << width)
+
+
 # acquisition
 
 @dataclass

@@ -10,6 +10,20 @@ import ivanhoe_model as model  # noqa: E402
 DEFAULT_REGS = [0x08000000, 0, 0, 576, 1152, 1728, 0x001F0130, 0x00080010, 0]
 
 
+class Registers(unittest.TestCase):
+    def test_id(self):
+        self.assertEqual(model.id_value(32), 0x1A7E_0220)
+        self.assertEqual(model.id_value(12, revision=0x01), 0x1A7E_010C)
+
+    def test_dropped_saturates(self):
+        full = 0xFFFF_FFFF
+        self.assertEqual(model.dropped_after(full - 1, 1), full)
+        self.assertEqual(model.dropped_after(full - 1, 5), full)
+        self.assertEqual(model.dropped_after(full, 1), full)
+        self.assertEqual(model.dropped_after(14, 3, width=4), 15)
+        self.assertEqual(model.dropped_after(full, 1, saturating=False), 0)
+
+
 class Rounding(unittest.TestCase):
     def test_rhe(self):
         cases = {(-10, 2): -2, (-7, 2): -2, (-6, 2): -2, (-3, 2): -1, (-2, 2): 0, (-1, 2): 0,
