@@ -144,3 +144,53 @@ runs are named as in the testbench (``+test=NAME``). Flow runs are named as in t
      - Not a fault. Port budgets are counted from the mean clock arrival at the registers, so insertion delay
        cancels and only the port registers' skew against that mean remains, which is held to 30 ps.
      - the sign-off timing check, port-register skew
+
+Release 1.1
+-----------
+
+The release 1.1 change was reviewed against the requirements and the released sources before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R19
+     - A qualifier of "not all ones" on the whole drop-counter gate enable blocks the reset edge as well, because
+       the count clears only on a gated edge. A saturated ``CAP_DROPPED`` then survives a core reset.
+     - high
+     - Only the drop term is qualified, and the reset term stays. The new logic drives the enable net that the
+       gate and any copies of it share.
+     - unit test ``drop_counter_tb``, a core reset at saturation and one short of it; gate simulation of the ECO
+       netlist in sign-off (eco-1)
+   * - R20
+     - A ``[frozen]`` start on the router's final database cannot be read by sign-off, so the frozen check cannot
+       run.
+     - medium
+     - The start is the release 1.0 final DEF.
+     - the frozen check of the release 1.1 configuration (eco-1)
+   * - R21
+     - The saturation detector reads all 32 count nets and the ``ID`` change reads the address and control
+       registers, so those nets gain pins and are routed again, and the router also moves neighbours. A bound on
+       rerouted nets taken from the gate count alone is exceeded.
+     - medium
+     - The bound is the 76 nets whose pins change plus three times the three neighbours that the trial moved
+       (85), set before the final run.
+     - the goals check of the release 1.1 configuration, with trial and final figures in eco-1
+   * - R22
+     - A unit-test step that expects a saturated count to hold while the clock gate's test enable is high checks
+       nothing that the layout does, because in ``shift`` the flops take scan data.
+     - medium
+     - No such step. The interface document states that ``CAP_DROPPED`` holds scan data after a shift.
+     - unit test ``drop_counter_tb``; the scan shift simulation of the ECO layout (eco-1)
+   * - R23
+     - A separate configuration that includes limits locked under another name might be refused by the lock
+       check.
+     - medium
+     - No change needed. The release 1.1 configuration includes the locked limits unchanged, and its figures
+       have rows of their own in the sign-off record.
+     - the lock and record checks of the release 1.1 configuration (eco-1)

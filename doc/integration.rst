@@ -57,6 +57,13 @@ bound on the reset paths and are no synchronous requirement (see Resets).
 
 ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 
+Release 1.1 is a functional ECO on the release 1.0 layout. ``make eco1-views`` builds its views into
+``build/eco1/views/`` from the ECO's final layout, and ``make eco1-views-checks`` runs the same checks on them.
+The outline, pins, pin order, clock tree and the placement of every release 1.0 cell are unchanged, and the
+target fails unless the abstract and the pin order equal those of release 1.0 byte for byte. A chip that
+integrated release 1.0 therefore takes release 1.1 by replacing the GDS, netlist, SPEF, timing models and
+constraints. Its clock figures and port budgets are those given below for release 1.0, within 0.1 ps (eco-1).
+
 Outline and pins
 ----------------
 

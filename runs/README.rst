@@ -359,3 +359,24 @@ includes them too.
      - 19,936
      - 56,571
      - release bars on signoff-6's build of 8cfea14: SIGNOFF PASS, 30 checks, nothing open (release-1.rst)
+   * - synth-10
+     - synthesis
+     - -84.7
+     - -1,431.6
+     - n/a
+     - n/a
+     - n/a
+     - 17,624.5
+     - 56,416
+     - the release 1.1 sources (the patched copy), the equivalence reference of the ECO; not laid out (eco-1.rst)
+   * - eco-1
+     - ECO, sign-off
+     - 35.6
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,938
+     - 56,401
+     - release 1.1 ECO on the release 1.0 final database: 22 cells added, 79 nets routed again, nothing moved;
+       SIGNOFF PASS, 30 checks, on the ECO configuration; goals set from it (eco-1.rst)

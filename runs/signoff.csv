@@ -15,3 +15,19 @@ ivanhoe_tre,setup_slack_ns,0.036755
 ivanhoe_tre,synth_cells,56571
 ivanhoe_tre,timed_endpoints,64734
 ivanhoe_tre,wire_length_um,326869
+ivanhoe_tre_eco1,bench_burst_cycles,16384
+ivanhoe_tre_eco1,bench_cycles,66095
+ivanhoe_tre_eco1,bench_window_cycles,16384
+ivanhoe_tre_eco1,cell_area_um2,11014.4
+ivanhoe_tre_eco1,core_area_um2,30051.5
+ivanhoe_tre_eco1,die_area_um2,30820.8
+ivanhoe_tre_eco1,excepted_endpoints,416
+ivanhoe_tre_eco1,exceptions,8
+ivanhoe_tre_eco1,hold_slack_ns,0.005508
+ivanhoe_tre_eco1,max_delays_ns,0.709
+ivanhoe_tre_eco1,period_ns,0.709
+ivanhoe_tre_eco1,power_mw,125.428
+ivanhoe_tre_eco1,setup_slack_ns,0.035592
+ivanhoe_tre_eco1,synth_cells,56401
+ivanhoe_tre_eco1,timed_endpoints,64734
+ivanhoe_tre_eco1,wire_length_um,327074

@@ -40,6 +40,36 @@ Figures come from commit 8cfea14 (route-5, equal in signoff-5 and signoff-6). Th
 installed on the machine, is a tool that the project needs, and only its SIGNOFF PASS counts as signed off. The
 tools that synthesize, place and route, simulate and prove equivalence are named in `tools/README.rst`.
 
+## Release 1.1
+
+Release 1.1 changes two registers as a functional ECO on the routed layout of release 1.0: `CAP_DROPPED` holds at
+0xFFFF_FFFF instead of wrapping, and `ID` bits 15:8 read 0x02 (`ID` is 0x1A7E_0220 at 32 lanes). The RTL and
+testbench changes are patches in `eco/` that make applies to a copy of the sources. A script on the release 1.0
+routed database (`flow/eco1.tcl`) adds 22 named cells in free sites and routes the 76 nets whose pins changed,
+and the layout is signed off by its own configuration, `signoff/ivanhoe_tre_eco1.toml`, which includes the
+locked limits unchanged and holds ports, pins, pin order, outline, clock tree and placement to the release 1.0
+final DEF. Release 1.0 is still built and signed off by `make signoff`, ahead of the ECO
+(`doc/spec.rst`, section Release 1.1, and `runs/eco-1.rst`).
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| sign-off command, every check, release 1.1 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks | eco-1 |
+| setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +35.6 ps (SS), hold +5.5 ps (FF) | eco-1 |
+| `window_cycles`, `burst_cycles` | at most 16,384 | 16,384 and 16,384 | bench `workload`, eco-1 |
+| collisions (additional requirement 2) | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions`, eco-1 |
+| `stall` and `broadcast` groups, SS and FF (additional requirement 1) | reported apart, no exception | SS setup +173.2 / +45.9 ps, FF hold +10.1 / +8.9 ps | eco-1, `scripts/path_groups.tcl` |
+| cells added, removed, resized, moved | at most 22, 0, 0, 0 (goals) | 22, 0, 0, 0 | eco-1 |
+| nets routed again | at most 85 (goal) | 79 | eco-1 |
+| ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.0 | unchanged | eco-1, frozen check |
+| LEF and pin order | equal to release 1.0 | equal byte for byte | eco-1, `make eco1-views` |
+| clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 327.6 / 31.8 ps and 226.1 / 24.0 ps | eco-1, `scripts/clock_report.tcl` |
+| SLVT share | at most 32% | 8.9% | eco-1, `scripts/vt_mix.py` |
+| final netlist against the patched RTL | proved equal | equal, two jobs joined at the folded netlist | eco-1 |
+| drop counter saturation and reset | unit test | 211 checks pass, fails on a wrapping counter | eco-1, `tests/unit/drop_counter_tb.sv` |
+| scan shift through every chain | every chain | 16 of 16 | eco-1 |
+| static IR drop | 3% per rail | VDD 0.88%, VSS 1.67% (estimates) | eco-1 |
+| mutants, coverage | 85% and 70%; 90% | 30 of 30 and 18 of 20; 97.8% and 97.9% | eco-1 |
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with its arithmetic, pipeline, floorplan and clocking.
@@ -59,10 +89,11 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts |
+| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for release 1.0 and then for the release 1.1 ECO |
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
-| `make eco` | an ECO round on the routed database, as a variant of its own |
+| `make eco` | a timing ECO round on the routed database, as a variant of its own |
+| `make eco1-synth eco1-layout eco1-views` | release 1.1: the patched sources and their synthesis under `build/eco1/`, the ECO on the release 1.0 routed database as the variant `eco1`, and its views in `build/eco1/views/` |
 | `make views` | GDS, LEF, SS and FF timing models, netlist, SPEF, SS and FF constraints and pin order in `build/views/` |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
