@@ -87,6 +87,19 @@ proc new_net { name } {
   return [odb::dbNet_create $block $name]
 }
 
+# a four-input gate on each four of the nets, in order, and the list of their outputs
+proc gates_of_four { cell_prefix net_prefix master nets } {
+  set outputs {}
+  for { set index 0 } { 4 * $index < [llength $nets] } { incr index } {
+    set net [new_net ${net_prefix}_$index]
+    set four [lrange $nets [expr { 4 * $index }] [expr { 4 * $index + 3 }]]
+    new_cell ${cell_prefix}_$index $master [list A [lindex $four 0] B [lindex $four 1] C [lindex $four 2] \
+      D [lindex $four 3]] $net
+    lappend outputs $net
+  }
+  return $outputs
+}
+
 # nets whose pins change, to be routed again
 set changed {}
 proc touch { args } {
@@ -168,22 +181,8 @@ touch $reset_inverted
 note $report [format "core reset tapped on %s, driven %.1f um from the drop gate" [$reset_inverted getName] \
   [expr { $reset_span / double([$block getDbUnitsPerMicron]) }]]
 
-set ones {}
-for { set group 0 } { $group < 8 } { incr group } {
-  set net [new_net eco1_drop_ones_$group]
-  set bits [lrange $count_inverted [expr { 4 * $group }] [expr { 4 * $group + 3 }]]
-  new_cell eco1_drop_nor4_$group NOR4xp25_ASAP7_75t_R [list A [lindex $bits 0] B [lindex $bits 1] \
-    C [lindex $bits 2] D [lindex $bits 3]] $net
-  lappend ones $net
-}
-set half_open {}
-for { set half 0 } { $half < 2 } { incr half } {
-  set net [new_net eco1_drop_open_$half]
-  set groups [lrange $ones [expr { 4 * $half }] [expr { 4 * $half + 3 }]]
-  new_cell eco1_drop_nand4_$half NAND4xp25_ASAP7_75t_R [list A [lindex $groups 0] B [lindex $groups 1] \
-    C [lindex $groups 2] D [lindex $groups 3]] $net
-  lappend half_open $net
-}
+set ones [gates_of_four eco1_drop_nor4 eco1_drop_ones NOR4xp25_ASAP7_75t_R $count_inverted]
+set half_open [gates_of_four eco1_drop_nand4 eco1_drop_open NAND4xp25_ASAP7_75t_R $ones]
 set full [new_net eco1_drop_full]
 new_cell eco1_drop_nor2 NOR2xp33_ASAP7_75t_R [list A [lindex $half_open 0] B [lindex $half_open 1]] $full
 set hold [new_net eco1_drop_hold_n]
@@ -205,14 +204,7 @@ set write_inverted [inverted_output [register $block u_cfg_port.reg_we]]
 set pending_inverted [inverted_output [register $block u_reg_file.replica_pending]]
 touch {*}$address_inverted $write_inverted $pending_inverted
 
-set nibbles {}
-for { set nibble 0 } { $nibble < 4 } { incr nibble } {
-  set net [new_net eco1_id_nibble_$nibble]
-  set bits [lrange $address_inverted [expr { 4 * $nibble }] [expr { 4 * $nibble + 3 }]]
-  new_cell eco1_id_nand4_$nibble NAND4xp25_ASAP7_75t_R [list A [lindex $bits 0] B [lindex $bits 1] \
-    C [lindex $bits 2] D [lindex $bits 3]] $net
-  lappend nibbles $net
-}
+set nibbles [gates_of_four eco1_id_nand4 eco1_id_nibble NAND4xp25_ASAP7_75t_R $address_inverted]
 set hit [new_net eco1_id_hit]
 new_cell eco1_id_nor4 NOR4xp25_ASAP7_75t_R [list A [lindex $nibbles 0] B [lindex $nibbles 1] \
   C [lindex $nibbles 2] D [lindex $nibbles 3]] $hit
