@@ -51,14 +51,18 @@ ECO1_FINAL_DEF = $(ECO1_RESULTS)/6_final.def
 ECO1_FINAL_SPEF = $(ECO1_RESULTS)/6_final.spef
 
 .PHONY: eco1-views eco1-views-checks
-# the ECO keeps the abstract and the pin order of release 1.0
+# The ECO keeps the abstract and the pin order of release 1.0. Its constraints are written by OpenROAD, whose
+# timer sign-off shares: on the ECO layout the router's timer took a reference pin 1.1 ps from the one that
+# sign-off's timer takes, which failed the constraints check on 216 port slacks at SS (eco-1).
+ECO1_VIEWS_SDC_EXE := openroad
+
 eco1-views:
-	$(MAKE) views FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
+	$(MAKE) views FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_SDC_EXE=$(ECO1_VIEWS_SDC_EXE)
 	cmp build/views/ivanhoe_tre.lef $(ECO1_VIEWS)/ivanhoe_tre.lef
 	cmp build/views/ivanhoe_tre.pins $(ECO1_VIEWS)/ivanhoe_tre.pins
 
 eco1-views-checks:
-	$(MAKE) views-checks FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
+	$(MAKE) views-checks FLOW_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS) VIEWS_SDC_EXE=$(ECO1_VIEWS_SDC_EXE)
 
 # the own checks of release 1.0, repeated on the patched sources and the ECO layout
 # The ECO has no floorplan or placement stage of its own, so the floorplan check reads its final DEF with the

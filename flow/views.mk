@@ -3,6 +3,7 @@ VIEWS_DIR = build/views
 VIEWS_SDC = constraints/ivanhoe_tre.sdc
 VIEWS_PINS = doc/ivanhoe_tre.pins
 VIEWS_EXE = $(or $(OPENROAD_EXE),openroad)
+VIEWS_SDC_EXE ?= $(VIEWS_EXE)
 VIEWS_THREADS = 4
 VIEWS = $(addprefix $(VIEWS_DIR)/ivanhoe_tre,.gds .lef _ss.lib _ff.lib .v .spef _ss.sdc _ff.sdc .pins)
 VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
@@ -26,7 +27,7 @@ $(addprefix $(VIEWS_DIR)/ivanhoe_tre,.gds .v .spef):
 define views_session
 mkdir -p $(VIEWS_DIR)/logs
 VIEWS_DEF=$(VIEWS_DEF) $(1) \
-	$(VIEWS_EXE) -no_init -threads $(VIEWS_THREADS) -exit $(2) > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
+	$(or $(4),$(VIEWS_EXE)) -no_init -threads $(VIEWS_THREADS) -exit $(2) > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1; }
 endef
 
@@ -42,7 +43,7 @@ $(VIEWS_DIR)/ivanhoe_tre_ff.lib: | $(VIEWS_DIR)/ivanhoe_tre_ss.lib
 $(VIEWS_DIR)/ivanhoe_tre_%.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_SDC) flow/views_sdc.tcl flow/views_load.tcl \
 		| $(VIEWS_DIR)/ivanhoe_tre_ff.lib
 	$(call views_session,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(VIEWS_SPEF) \
-	    VIEWS_SDC_OUT=$@,flow/views_sdc.tcl,sdc_$*)
+	    VIEWS_SDC_OUT=$@,flow/views_sdc.tcl,sdc_$*,$(VIEWS_SDC_EXE))
 
 $(VIEWS_DIR)/ivanhoe_tre_ff.sdc: | $(VIEWS_DIR)/ivanhoe_tre_ss.sdc
 
