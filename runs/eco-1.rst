@@ -128,8 +128,21 @@ Checks
   patched synthesis, the four-state reset run on the patched RTL and on the ECO netlist, the Vt mix, the clock
   gates' test enables, the scan shift through 16 of 16 chains, the path groups and the clock report all pass.
   The views pass their 23 checks, and the ECO's LEF and pin order are byte for byte those of release 1.0.
+- ``make eco1-views-checks`` failed at first. The hand-off constraints at SS, written in the router's session,
+  named ``u_combiner.u_dft.root_i[13]`` as the reference pin of the ``clk_core`` budgets, and the constraints
+  check, which reads the project's constraints in OpenROAD as sign-off does, took
+  ``u_tracker.u_discriminator.accumulator[1]``. The two pins lie on either side of the mean arrival, 1.1 ps
+  apart, and the two timers differ by under 0.01 ps at them::
+
+      FAIL  216 port slacks differ by more than 1.0 ps:
+      cap_tdata[0] max: 137.2 against 136.1 ps
+
+  OpenROAD, given the same DEF and SPEF, takes ``accumulator[1]``, so the ECO's constraints are now written in
+  OpenROAD. The check then passed with gaps of 0.00 ps at SS and FF, the model arcs within 0.64 ps at SS and
+  0.29 ps at FF, and every spoiled view failed. Release 1.0's constraints are still written by the router,
+  whose pin has the arrival of sign-off's within 0.01 ps.
 - The flow gate reads the ECO router's last count of violations in place of the route stages, and fails on a
   log that counts 3 or none.
 
-Not run here: the equivalence check on a faulty ECO netlist. The same two jobs failed on faulty netlists of
-release 1.0 in equiv-1.
+- The equivalence target on a faulty copy of the ECO netlist, in which the OR2 that sets ``ID`` bit 9 was
+  made an AND2: the first job ended NOT-EQUIVALENT (exit 1) after 8 minutes, and the target failed.
