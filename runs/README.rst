@@ -380,3 +380,15 @@ includes them too.
      - 56,401
      - release 1.1 ECO on the release 1.0 final database: 22 cells added, 79 nets routed again, nothing moved;
        SIGNOFF PASS, 30 checks, on the ECO configuration; goals set from it (eco-1.rst)
+   * - signoff-7
+     - sign-off
+     - 35.6
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,938
+     - 56,401
+     - ``make signoff`` from a clean checkout of c5f71b9: SIGNOFF PASS on release 1.0 (30 checks, figures of
+       signoff-6) and on release 1.1 (31 checks, ECO DEF equal to eco-1's); every own script of both passes
+       (signoff-7.rst)

@@ -146,3 +146,40 @@ Checks
 
 - The equivalence target on a faulty copy of the ECO netlist, in which the OR2 that sets ``ID`` bit 9 was
   made an AND2: the first job ended NOT-EQUIVALENT (exit 1) after 8 minutes, and the target failed.
+
+Final run
+---------
+
+The final run is signoff-7, ``make signoff`` from a clean checkout of c5f71b9. Its ECO layout is byte for byte
+that of this trial, so the cells and nets that changed are the same (22 cells added, 79 nets routed again, of
+which 76 had pins that changed). Its sign-off of the release 1.1 configuration::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 195 s
+    PASS  bench        16 of 16 items passed, 646 s
+    PASS  gatesim      24 of 24 items passed, 780 s
+    PASS  equiv        6 of 6 items passed, 835 s
+    PASS  mutants      2 of 2 items passed, 897 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ivanhoe_tre_eco1: 31 passed; not applicable: antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - trial (eco-1)
+     - final (signoff-7)
+   * - cells added
+     - at most 22
+     - 22
+     - 22
+   * - cells removed, resized, moved
+     - none
+     - 0, 0, 0
+     - 0, 0, 0
+   * - nets routed again
+     - at most 85
+     - 79
+     - 79

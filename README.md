@@ -6,13 +6,15 @@ correlator lanes, an 8-point DFT per lane and a non-coherent score over the burs
 tracking loop and reports the sleep-clock drift. It is delivered as one hard macro, `ivanhoe_tre`, in ASAP7 at
 1.41 GHz (709 ps), with fifteen SRAMs. The RTL was frozen at synth-8 and changed once since, in synth-9, to close
 a gap in the port resets that the `reset_pulse` run found (`runs/reset-1.rst`). The outline is unchanged.
+Release 1.1 changes two registers by a functional ECO on the release 1.0 layout (below).
 
 ![routed layout](doc/layout.png)
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit 8cfea14 gives SIGNOFF PASS
-with every own script passing (`runs/signoff-6.rst`), and `signoff/pending` is empty. Release 1.0 is built from
-commit 8cfea14 and signed off by signoff-6. The release run on the same build (`--release`) also gives SIGNOFF
-PASS with nothing open (`runs/release-1.rst`).
+**Status: signed off, releases 1.0 and 1.1.** Release 1.0 is built from commit 8cfea14 and signed off by
+signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
+Release 1.1 is built from commit c5f71b9. `make signoff` from a clean checkout of that commit rebuilds and signs
+off both releases, with SIGNOFF PASS on each configuration and every own script passing (`runs/signoff-7.rst`),
+and `signoff/pending` is empty. The table below gives release 1.0.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -49,17 +51,19 @@ routed database (`flow/eco1.tcl`) adds 22 named cells in free sites and routes t
 and the layout is signed off by its own configuration, `signoff/ivanhoe_tre_eco1.toml`, which includes the
 locked limits unchanged and holds ports, pins, pin order, outline, clock tree and placement to the release 1.0
 final DEF. Release 1.0 is still built and signed off by `make signoff`, ahead of the ECO
-(`doc/spec.rst`, section Release 1.1, and `runs/eco-1.rst`).
+(`doc/spec.rst`, section Release 1.1, and `runs/eco-1.rst`). Release 1.1 is built from commit c5f71b9 and
+signed off by signoff-7. The trial run eco-1 and the final run signoff-7 gave the same ECO layout byte for byte
+and the same figures.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| sign-off command, every check, release 1.1 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks | eco-1 |
-| setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +35.6 ps (SS), hold +5.5 ps (FF) | eco-1 |
+| sign-off command, every check, release 1.1 configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-7 |
+| setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +35.6 ps (SS), hold +5.5 ps (FF) | eco-1, signoff-7 |
 | `window_cycles`, `burst_cycles` | at most 16,384 | 16,384 and 16,384 | bench `workload`, eco-1 |
 | collisions (additional requirement 2) | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal | bench `collisions`, eco-1 |
 | `stall` and `broadcast` groups, SS and FF (additional requirement 1) | reported apart, no exception | SS setup +173.2 / +45.9 ps, FF hold +10.1 / +8.9 ps | eco-1, `scripts/path_groups.tcl` |
-| cells added, removed, resized, moved | at most 22, 0, 0, 0 (goals) | 22, 0, 0, 0 | eco-1 |
-| nets routed again | at most 85 (goal) | 79 | eco-1 |
+| cells added, removed, resized, moved | at most 22, 0, 0, 0 (goals) | 22, 0, 0, 0 | eco-1, signoff-7 |
+| nets routed again | at most 85 (goal) | 79 | eco-1, signoff-7 |
 | ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.0 | unchanged | eco-1, frozen check |
 | LEF and pin order | equal to release 1.0 | equal byte for byte | eco-1, `make eco1-views` |
 | clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 327.6 / 31.8 ps and 226.1 / 24.0 ps | eco-1, `scripts/clock_report.tcl` |
