@@ -392,3 +392,14 @@ includes them too.
      - ``make signoff`` from a clean checkout of c5f71b9: SIGNOFF PASS on release 1.0 (30 checks, figures of
        signoff-6) and on release 1.1 (31 checks, ECO DEF equal to eco-1's); every own script of both passes
        (signoff-7.rst)
+   * - release-2
+     - sign-off
+     - 35.6
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 19,938
+     - 56,401
+     - release bars of the release 1.1 configuration on signoff-7's build of c5f71b9: SIGNOFF PASS, 31 checks,
+       nothing open (release-2.rst)

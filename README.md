@@ -52,7 +52,8 @@ and the layout is signed off by its own configuration, `signoff/ivanhoe_tre_eco1
 locked limits unchanged and holds ports, pins, pin order, outline, clock tree and placement to the release 1.0
 final DEF. Release 1.0 is still built and signed off by `make signoff`, ahead of the ECO
 (`doc/spec.rst`, section Release 1.1, and `runs/eco-1.rst`). Release 1.1 is built from commit c5f71b9 and
-signed off by signoff-7. The trial run eco-1 and the final run signoff-7 gave the same ECO layout byte for byte
+signed off by signoff-7, and its release run on the same build gives SIGNOFF PASS with nothing open
+(`runs/release-2.rst`). The trial run eco-1 and the final run signoff-7 gave the same ECO layout byte for byte
 and the same figures.
 
 | target | limit | measured | run |
