@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/reset_sim.mk
 include tools/scan_sim.mk
 include tools/drop_counter.mk
+include tools/latency_sim.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
