@@ -10,6 +10,8 @@ LATENCY_SIM := poppy sim --top ivanhoe_tre_tb --threads 1 --build-threads 4 --se
 # Every run whose records all arrive is compared. The reset runs cut records short, and the ready pattern of
 # backpressure runs in absolute time, so that a stated offset would change which cycles take its beats.
 LATENCY_TESTS ?= workload collisions refused capture fullscale tracking w1000 lanes
+# backpressure is compared where no offset is stated, and then its traces must be identical
+LATENCY_SAME_TESTS = $(if $(filter 0,$(FAST_RESULT_OFFSET)),backpressure)
 
 # At 0.651 ns the bench would make clk_cfg 3.726 ns, 23/4 of clk_core, and stop, since it holds clk_cfg within
 # 1% of 4.069 ns. Both designs run at 0.709 ns instead, with the same cycles, because the ratio is fixed.
@@ -39,15 +41,15 @@ $(LATENCY_DIR)/grade/%.trace: $(LATENCY_GRADE)/.patched $(LATENCY_MONITOR)
 $(LATENCY_DIR)/bad/%.trace: $(LATENCY_BAD)/.patched $(LATENCY_MONITOR)
 	$(call latency_run,$(LATENCY_BAD))
 
-LATENCY_PAIRS = $(foreach test,$(LATENCY_TESTS),\
+LATENCY_PAIRS = $(foreach test,$(LATENCY_TESTS) $(2),\
     $(LATENCY_DIR)/reference/$(test).trace $(LATENCY_DIR)/$(1)/$(test).trace)
 
 .PHONY: fast-latency fast-latency-bad
 # the runs one at a time, since other work shares the machine
 .NOTPARALLEL: fast-latency fast-latency-bad
 
-fast-latency: eco1-sources fast-sources $(call LATENCY_PAIRS,grade)
-	python3 scripts/compare_latency.py --offset $(FAST_RESULT_OFFSET) $(call LATENCY_PAIRS,grade) \
+fast-latency: eco1-sources fast-sources $(call LATENCY_PAIRS,grade,$(LATENCY_SAME_TESTS))
+	python3 scripts/compare_latency.py --offset $(FAST_RESULT_OFFSET) $(call LATENCY_PAIRS,grade,$(LATENCY_SAME_TESTS)) \
 	    > $(LATENCY_DIR)/grade/compare.txt; status=$$?; cat $(LATENCY_DIR)/grade/compare.txt; exit $$status
 
 # the grade with one register on the tracker's done pulse, which holds every result record back one cycle and
