@@ -10,10 +10,12 @@ include tools/tools.mk
 include tools/reset_sim.mk
 include tools/scan_sim.mk
 include tools/drop_counter.mk
+include tools/fast_equiv.mk
 include tools/latency_sim.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/fast.mk
 
 # own checks on the synthesized netlist
 .PHONY: check-netlist

@@ -6,6 +6,7 @@ FLOW_NETLIST ?= build/synth/ivanhoe_tre.v
 FLOW_SDC ?= constraints/ivanhoe_tre.sdc
 FLOW_CORES ?= 8
 FLOW_VARIANT ?= base
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
 CLOCK_TREE ?= htree
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivanhoe_tre/$(FLOW_VARIANT)
@@ -14,7 +15,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ivanhoe_tre/$(FLOW_VARIANT)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_TREE=$(CLOCK_TREE) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_TREE=$(CLOCK_TREE) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 

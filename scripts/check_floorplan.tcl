@@ -2,15 +2,25 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set stage $::env(CHECK_STAGE)
 set def_file $::env(CHECK_DEF)
 
-# the flow's settings
-set settings {}
-set config [open $project/flow/config.mk]
-foreach line [split [read $config] \n] {
-  if { [regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
-  }
+# the flow's settings, after those of an included file
+set config_file $project/flow/config.mk
+if { [info exists ::env(CHECK_CONFIG)] } {
+  set config_file [file normalize $::env(CHECK_CONFIG)]
 }
-close $config
+set settings {}
+proc read_settings { file } {
+  global settings
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if { [regexp {^include\s+.*?([\w.]+\.mk)\s*$} $line -> included] } {
+      read_settings [file join [file dirname $file] $included]
+    } elseif { [regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
+read_settings $config_file
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -70,7 +80,13 @@ foreach inst [$block getInsts] {
 set core_area [expr { ($core_right - $core_left) * ($core_top - $core_bottom) }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set target [dict get $settings FLOORPLAN_UTILIZATION]
-if { $stage == "floorplan" } {
+if { $stage == "floorplan" && [info exists ::env(CHECK_UTILIZATION_MAX)] } {
+  # a configuration in the fixed outline states its own utilization, held to a ceiling
+  set ceiling $::env(CHECK_UTILIZATION_MAX)
+  result [expr { $target <= $ceiling && abs($utilization - $target) <= 0.5 }] \
+    [format "utilization %.2f%% of cells and macros at the floorplan, stated %s%%, at most %s%%" $utilization $target \
+      $ceiling]
+} elseif { $stage == "floorplan" } {
   result [expr { $target == 63 && abs($utilization - $target) <= 0.5 }] \
     [format "utilization %.2f%% of cells and macros at the floorplan, setting %s%%, target 63%%" $utilization $target]
 } else {

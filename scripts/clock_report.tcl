@@ -23,7 +23,11 @@ foreach vt { L R SL } {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_def $def_file
-read_sdc $project/constraints/ivanhoe_tre.sdc
+set sdc_file $project/constraints/ivanhoe_tre.sdc
+if { [info exists ::env(CLOCK_SDC)] } {
+  set sdc_file $::env(CLOCK_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # the budget is a sum of plain delays, so the derates of the constraints are taken off for this measurement.

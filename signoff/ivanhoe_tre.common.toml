@@ -1,18 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/ivanhoe_tre.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ivanhoe_tre.sdc"]
-
-# the specification gives scan ports a budget in shift only; in func they keep a fifth of their chain's period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1418]
-output_ns = [0.0, 0.1418]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

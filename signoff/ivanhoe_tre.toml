@@ -1,4 +1,5 @@
-include = ["signoff/ivanhoe_tre.limits.toml", "signoff/ivanhoe_tre.power.toml", "signoff/ivanhoe_tre.common.toml"]
+include = ["signoff/ivanhoe_tre.limits.toml", "signoff/ivanhoe_tre.power.toml", "signoff/ivanhoe_tre.modes.toml",
+           "signoff/ivanhoe_tre.common.toml"]
 design = "design.json"
 patience = 3
 
