@@ -194,3 +194,52 @@ The release 1.1 change was reviewed against the requirements and the released so
      - No change needed. The release 1.1 configuration includes the locked limits unchanged, and its figures
        have rows of their own in the sign-off record.
      - the lock and record checks of the release 1.1 configuration (eco-1)
+
+Release 2.0 speed grade
+-----------------------
+
+The findings below concern the release 2.0 speed grade, a new layout of release 1.1's function at 651 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R24
+     - A register added between a lane product and its accumulator moves every dump, score and result beat one
+       cycle later. The locked testbench still passes, because its throughput figures are differences in which
+       a constant latency cancels.
+     - high
+     - Deep stages are closed without new registers. A register is added only with its latency stated in the
+       interface document.
+     - ``make fast-latency`` (9 runs, traces identical to release 1.1's), ``make fast-latency-bad`` and
+       ``make fast-equiv-release11``
+   * - R25
+     - A trial run through placement has ideal clocks, so a 13-level stage that reads +39 ps there reads about
+       -11 ps at sign-off.
+     - medium
+     - The trial runs through the clock tree, with release 1.0's clock scripts and propagated clocks.
+     - trial-1, with the failing paths sorted by cause and path group (``scripts/path_causes.tcl`` and
+       ``scripts/path_causes.py``)
+   * - R26
+     - The IR analysis kept the SRAM powers of 1.41 GHz.
+     - low
+     - The grade's limits give 1.634 mW per ``fakeram_256x64`` and 0.872 mW per ``fakeram7_256x32``, and the
+       workload runs at the grade's period.
+     - the power and IR checks of the grade's sign-off, which cannot run until the testbench accepts the
+       grade's clocks (pending, with an estimate in the specification, section Release 2.0 speed grade)
+   * - R27
+     - A utilization of 63% cannot hold for the grade's larger netlist in the fixed outline.
+     - low
+     - The utilization is stated in the grade's settings and held to at most 70%.
+     - ``make fast-check-floorplan`` (63.82%, stated 63.8%)
+   * - R28
+     - The terms of the stage budget did not add up (709 - 100 - 21 - 30 - 45 = 513 ps, not 470 ps).
+     - low
+     - Every term is listed, the repair margin included, which gives 425 ps and 13 LVT levels at 651 ps.
+     - the specification, section Release 2.0 speed grade, and the stage depths read in trial-1 (13 levels in
+       the lane products and the derotators)

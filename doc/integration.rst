@@ -341,3 +341,51 @@ Sign-off assumptions
      - 1.67% (``VSS``), estimate
    * - utilization after routing
      - 66.3%
+
+Release 2.0 speed grade
+-----------------------
+
+The release 2.0 speed grade is a new layout of release 1.1's function at a ``clk_core`` period of 651 ps, for
+the part of the modem whose DSP clock spine runs at 1.536 GHz. It keeps release 1.0's outline, pins and pin
+order, so it is placed in the same place.
+
+``make fast-views`` builds the grade's views from its final layout into ``build/fast/views/``. They are the
+views of the table in section Views, with the same file names: GDS, abstract, SS and FF timing models, netlist,
+SPEF, hand-off constraints at SS and FF, and pin order. The target fails unless the abstract equals release
+1.0's (``build/views/ivanhoe_tre.lef``) byte for byte and the pin order equals the committed
+``doc/ivanhoe_tre.pins``. ``make fast-views-checks`` runs release 1.0's view checks on them, which compare the
+timing models with flat timing and read the constraints back.
+
+Where the macro is placed in the 1.536 GHz part, the grade's timing models replace release 1.0's, and so do its
+GDS, netlist, SPEF and hand-off constraints. The abstract and the pin order do not change, so the floorplan of
+the modem and its routing around the macro stay as they are. The hand-off constraints are written with the
+grade's period, and they differ from release 1.0's in the following figures only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - release 1.0
+     - release 2.0
+   * - ``clk_core`` period in ``func``
+     - 709 ps
+     - 651 ps
+   * - bound on crossings and reset paths, without clock latency
+     - 709 ps
+     - 651 ps
+   * - ``func`` budget of ``scan_in[14:0]`` and ``scan_out[14:0]``
+     - 141.8 ps
+     - 130.2 ps
+
+The other port budgets keep their values in ps, and ``clk_cfg`` stays at 4.069 ns. The grade's clock tree is
+built as release 1.0's. Its ``clk_core`` insertion reaches at most 327.2 ps (mean 313.3 ps) with 29.4 ps of
+skew at SS, and 225.8 ps with 21.6 ps of skew at FF. ``clk_cfg`` reaches 125.1 ps with 5.2 ps of skew at SS
+(signoff-8). The latency differs a little from release 1.0's, so the modem's clock balancing takes it from the
+clock-tree arcs of the grade's own timing models.
+
+The grade is not signed off. Its timing and layout checks pass in signoff-8, with setup at +32.2 ps (SS) and
+hold at +7.6 ps (FF), but the testbench cannot yet run at the grade's period, so the checks that need it are
+pending, power and IR drop among them. Scaled from release 1.1 by the clock and the SRAM powers, the static IR
+drop is estimated at about 1.0% on ``VDD`` and 1.9% on ``VSS``. This is an estimate only, and like the figures
+of section Power it assumes the feed points given there.

@@ -517,3 +517,26 @@ Every acquisition produces a start record of one beat and, at its end, a result 
 
 ``SEQ`` counts the ``START`` writes accepted since the core's reset, modulo 256, and the first acquisition has
 ``SEQ`` 0. ``STATUS.SEQ`` gives the ``SEQ`` of the next acquisition.
+
+Release 2.0 speed grade
+-----------------------
+
+The release 2.0 speed grade runs ``clk_core`` at 651 ps (1.536 GHz) instead of 709 ps. Everything else in this
+document holds for it as for release 1.1, ``clk_cfg`` at 4.069 ns included.
+
+No latency is added. For the same requests and the same inputs, every record, every result beat and every
+register-port answer comes at the same ``clk_core`` cycle as in release 1.1. The offset below is the number of
+``clk_core`` cycles by which the grade is later than release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - record or answer
+     - offset (cycles)
+   * - start record
+     - 0
+   * - result record, every beat
+     - 0
+   * - register-port answer (``cfg_ack``, ``cfg_err``, ``cfg_rdata``)
+     - 0

@@ -539,3 +539,299 @@ release 1.0 final DEF: ports, pins, pin order, outline, clock tree and the place
 Its goals bound the cells added (22), removed, resized and moved (none) and the nets routed again (85). The net
 bound is the 76 nets whose pins change plus three times the three neighbours that the trial run moved, and was
 set before the final run.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is a speed grade for a faster part of the modem, whose DSP clock spine runs at 1.536 GHz. It is a
+new synthesis and layout of release 1.1's function with ``clk_core`` at 651 ps (1.536 GHz, 6.25 times
+245.76 MHz), in release 1.0's footprint and pin order, so that it is placed where release 1.0 is placed. It is
+not an ECO. ``clk_cfg`` stays at 4.069 ns, and ``shift`` runs at 100 MHz as before. The registers, the ``ID``
+value (0x1A7E_0220), the port protocols and the lane-feed read schedule are those of release 1.1, so software
+cannot tell the grades apart. Only the views differ.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - quantity
+     - release 1.1
+     - release 2.0
+   * - ``clk_core`` period in ``func``
+     - 709 ps
+     - 651 ps
+   * - ``clk_cfg`` period in ``func``
+     - 4.069 ns
+     - 4.069 ns
+   * - crossing and reset bounds, without clock latency
+     - 709 ps
+     - 651 ps
+   * - budget of ``cap_*``
+     - 285 ps
+     - 285 ps
+   * - budget of ``res_*`` outputs and ``res_ready``
+     - 320 ps
+     - 320 ps
+   * - budget of ``cfg_*``
+     - 2.0 ns
+     - 2.0 ns
+   * - scan ports of the ``clk_core`` chains in ``func``
+     - 141.8 ps
+     - 130.2 ps
+   * - utilization of the core at the floorplan, cells and macros
+     - 63%
+     - 63.8% stated, at most 70%
+   * - outline
+     - 214.974 x 143.370 um
+     - 214.974 x 143.370 um
+   * - ``clk_core`` insertion and skew, SS and FF
+     - at most 380 and 60 ps
+     - at most 380 and 60 ps
+   * - SLVT share of the standard cells
+     - at most 32%
+     - at most 32%
+   * - SRAM power in the IR analysis, ``fakeram_256x64`` and ``fakeram7_256x32``
+     - 1.5 and 0.8 mW
+     - 1.634 and 0.872 mW
+
+The port budgets keep their values in ps, because the logic on the far side of each port is not faster in this
+part. A scan port keeps a fifth of its chain's period in ``func``. The SRAM powers are those of release 1.0
+scaled by the clock. The grade's constraints (``constraints/ivanhoe_tre_fast.sdc``) are a copy of release 1.0's
+with the ``func`` period of ``clk_core`` and the ``set_max_delay`` bounds of the crossings and resets at 651 ps.
+Release 1.0's constraint file is unchanged.
+
+Timing budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's stages are budgeted in LVT at SS, with every term counted.
+
+.. list-table:: Logic stage at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - ps
+   * - ``clk_core`` period
+     - 651
+   * - clock-to-output and setup of an LVT scan flop, with its derate
+     - -100
+   * - setup uncertainty
+     - -21
+   * - local skew
+     - -30
+   * - 5% derates on data and clock
+     - -45
+   * - setup repair margin of the flow
+     - -30
+   * - left for logic
+     - 425
+
+425 ps hold 13 LVT levels of about 32 ps, and 455 ps remain without the repair margin. At 709 ps the same terms
+leave 483 ps, or 513 ps without the margin. The section Timing budget gives about 470 ps at 709 ps, which its
+terms do not add up to, so the figures for the grade are derived here from the terms alone.
+
+.. list-table:: SRAM read stage at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - ps
+   * - ``clk_core`` period
+     - 651
+   * - SRAM clock-to-output (218 ps) with its 10% derate
+     - -240
+   * - setup of the capturing flop, about
+     - -40
+   * - setup uncertainty
+     - -21
+   * - local skew
+     - -30
+   * - 5% derates on data and clock
+     - -45
+   * - left for wire and the bank mux
+     - 275
+
+About 270 ps is left for the wire and the ten-way bank mux, or 245 ps once the repair margin is taken. The
+lanes are about 60% of the cells, so SLVT cannot be placed on every lane cell within the 32% limit. Repair places
+SLVT only where slack needs it.
+
+Sources and changes
+~~~~~~~~~~~~~~~~~~~
+
+The grade's sources are those of release 1.1 (``rtl/`` with the release 1.1 patches of ``eco/``) and one patch
+of the grade's own, ``fast/fast_rtl.patch``. The build applies all of them to a copy in ``build/fast/src``.
+
+The patch changes only the output stage of the result link. In release 1.1, ``res_ready`` decides whether the
+beat in the output stage leaves, and every decision of the stage and the store follows from it. At 651 ps its
+paths were four to five logic levels deep behind the 320 ps budget, with fan-outs up to 16, and they made 84 of
+the 87 failing endpoints of trial-1. In the grade, ``res_ready`` is the last select in front of each register
+behind it:
+
+- the occupancy count ``beats``
+- the store's write and read indexes and ``stored``
+- the clock-gate enable of each store entry and that of the output stage
+- ``res_valid`` and ``res_last``
+
+The value of each register for a beat that leaves and for a beat that stays is computed from registers ahead
+of it, and ``res_ready`` only selects between the two. The bypass select, which passes a pushed beat straight
+to the output stage when the store is empty, matters only in a cycle in which the output stage loads, and a
+loading output stage is always free, so it needs no ``res_ready``. No register is added or removed, and no
+register's next value changes, so no cycle at any port changes.
+
+The grade is synthesized at 651 ps with its own constraints. At that period synthesis builds faster structures
+on the deep cones, and sign-off counts 58,995 cells in the netlist (signoff-8), 4.6% more than the 56,401 of
+release 1.1 (signoff-7). The deepest stages of release 1.1 have 13 levels (the lane products and the
+derotators, trial-1), the depth that the budget above allows.
+
+Deep stages are closed without new registers. A register added in a stage, such as one between a lane product
+and its accumulator, moves every dump, score and result beat one cycle later. The testbench would not see it,
+because its throughput figures are differences in which a constant latency cancels. A register may therefore
+be added only with its latency stated in the interface document.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow settings (``flow/config_fast.mk``) include those of release 1.0 and change only the
+constraints file and the stated utilization. The floorplan, the placement of macros and pins, the power grid,
+scan, the clock tree (trunk, H-tree, clock-gate copies per tap and SLVT clock cells) and the repair settings
+(setup margin 30 ps, hold margin 10 ps) are those of release 1.0. No macro or region is moved, because the
+routed timing met with margin (fast-2) and no failing or near path was bound by wire or placement. The
+capture-buffer read through the ten-way bank mux keeps more than 80 ps at SS, and the ``broadcast`` group keeps
+71.0 ps (signoff-8). The clock tree meets its insertion and skew limits unchanged (see Results below).
+
+The outline is fixed, so the grade's larger netlist fills more of the core. The floorplan check
+(``make fast-check-floorplan``) measures 63.82% of the core in cells and macros at the floorplan, against the
+63.8% stated in the grade's settings and the limit of 70%, and 64.39% after placement.
+
+Results
+~~~~~~~
+
+.. list-table:: Layout runs of the grade
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - run
+     - netlist
+     - result at SS
+   * - trial-1
+     - release 1.1's, laid out at 651 ps with release 1.0's scripts, propagated clocks, scan, clock gates,
+       OCV and uncertainty
+     - after the clock tree and its repair, on placement parasitics, 87 endpoints fail and the worst is
+       -24.0 ps. 84 are port-budget paths from ``res_ready`` into the result link, and 3 are 13-level stages (a
+       lane product from the chain and one from the last broadcast stage, with 529 ps of cells, and
+       ``high_ic`` of the shadow derotator). Routed, +1.9 ps, with a lane product the worst internal path
+       (+6.4 ps).
+   * - fast-1
+     - the grade's sources without the result-link change, synthesized at 651 ps
+     - routed, +11.2 ps. Every endpoint under +30 ps is a ``res_ready`` path into the result link.
+   * - fast-2
+     - the grade's sources
+     - routed, +32.8 ps setup at SS and +7.5 ps hold at FF in the flow's final report
+
+Sign-off of the grade (signoff-8) uses ``signoff/ivanhoe_tre_fast.toml``, which includes the grade's locked limits
+(``signoff/ivanhoe_tre_fast.limits.toml``). Its timing, clocks, electrical, sdc, constraints, exceptions,
+crossings, equivalence, rtl, placement, macros, grid, routing, DRC, LVS and frozen checks pass. The frozen check
+holds the ports, pins, pin order and outline to release 1.0's final DEF.
+
+.. list-table:: Sign-off figures of the grade (signoff-8)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - setup slack, ``func``, SS
+     - +32.2 ps
+   * - hold slack, ``func``, FF
+     - +7.6 ps
+   * - setup slack, ``func``, TT
+     - +109.7 ps
+   * - setup slack, ``shift``, SS
+     - +191.3 ps
+   * - SLVT share of the standard cells
+     - 14.4%
+
+.. list-table:: Path groups (signoff-8, ``make fast-path-groups``, ps)
+   :header-rows: 1
+
+   * - check
+     - ``stall``
+     - ``broadcast``
+   * - setup, SS
+     - +135.2
+     - +71.0
+   * - hold, SS
+     - +33.7
+     - +31.8
+   * - setup, FF
+     - +334.0
+     - +321.5
+   * - hold, FF
+     - +12.5
+     - +9.6
+
+.. list-table:: Clock insertion and skew (signoff-8, ``make fast-clock-report``, ps)
+   :header-rows: 1
+
+   * - clock and part
+     - largest insertion
+     - skew
+   * - ``clk_core``, SS
+     - 327.2 (mean 313.3)
+     - 29.4
+   * - ``clk_core``, FF
+     - 225.8
+     - 21.6
+   * - tap ne, SS
+     - 317.4
+     - 19.6
+   * - tap nw, SS
+     - 327.2
+     - 21.4
+   * - tap se, SS
+     - 326.1
+     - 22.2
+   * - tap sw, SS
+     - 316.6
+     - 9.0
+   * - ``clk_cfg``, SS
+     - 125.1
+     - 5.2
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench cannot run at the grade's period. Sign-off appends ``+period_ns=0.651``, the testbench
+rounds ``clk_core`` to 648 ps and makes ``clk_cfg`` 23/4 of it (3.726 ns), and its own start check, which holds
+``clk_cfg`` within 1% of 4.069 ns, stops every run before reset. The testbench, gate simulation, coverage,
+mutant, power and IR-drop checks of sign-off therefore cannot pass for the grade. They are listed as pending in
+``signoff/pending`` with that reason, and the grade is not signed off until the testbench follows 4.069 ns.
+
+The testbench keeps the ratio of its two clocks fixed, so the cycles of its runs do not depend on the period.
+The following stand in for the pending checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it runs
+   * - ``make fast-bench``
+     - the testbench's 12 runs on the grade's RTL at 0.709 ns
+   * - ``make fast-gatesim``
+     - testbench runs on the grade's netlists at 0.709 ns
+   * - ``make fast-latency``
+     - release 1.1's RTL and the grade's RTL on the same runs (``workload``, ``collisions``, ``refused``,
+       ``capture``, ``fullscale``, ``tracking``, ``w1000``, ``lanes``, ``backpressure``), with every result
+       beat and register access compared in value and cycle. All 9 pairs of traces are identical.
+   * - ``make fast-latency-bad``
+     - the same check on a copy of the grade with one register on the tracker's done pulse, which must fail.
+       It finds 21 differences in ``workload``, the first at acquisition 0, result beat 0, 16,983 cycles after
+       the ``START`` request against 16,982. The testbench passes that copy, because ``window_cycles`` and
+       ``burst_cycles`` stay at 16,384.
+   * - ``make fast-equiv-release11``
+     - the equivalence checker proves the grade's synthesized netlist equal to release 1.1's RTL with free
+       registers
+
+IR drop is not measured for the grade. Scaling release 1.1's drop (0.88% on ``VDD``, 1.67% on ``VSS``) by the
+clock and by the SRAM powers (20.7 mW in the fifteen macros, against 19.0 mW at 1.41 GHz) gives about 1.0% and
+1.9%, which is an estimate only.
