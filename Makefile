@@ -12,6 +12,7 @@ include tools/scan_sim.mk
 include tools/drop_counter.mk
 include tools/fast_equiv.mk
 include tools/latency_sim.mk
+include tools/fast_bench.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
