@@ -28,7 +28,7 @@ check-netlist: build/synth/ivanhoe_tre.v
 SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco1
+.PHONY: ci ci-function ci-flow ci-early ci-eco1 ci-fast
 # each step in a make of its own, so that every step sees the files that the steps before it wrote
 ci:
 	$(MAKE) ci-function
@@ -39,6 +39,7 @@ ci:
 	$(MAKE) ci-layout
 	$(MAKE) ci-equiv
 	$(MAKE) ci-eco1
+	$(MAKE) ci-fast
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
@@ -70,6 +71,18 @@ ci-eco1:
 	    --out build/signoff/eco1_ci
 	$(MAKE) eco1-final-equiv
 
+# release 2.0: the grade's sources and synthesis, sign-off's lock, design and bench checks on it, the latency
+# check against release 1.1 and the bench's runs at the one period it accepts, then the grade's flow through
+# detailed routing with its flow gate, floorplan check, early sign-off and final-netlist equivalence
+ci-fast:
+	$(MAKE) fast-synth
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/fast_function
+	$(MAKE) fast-latency fast-latency-bad fast-bench
+	$(MAKE) fast-flow
+	$(MAKE) fast-flow-gate fast-check-floorplan
+	$(MAKE) fast-early
+	$(MAKE) fast-final-equiv
+
 # own checks on the placed design
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
@@ -91,7 +104,7 @@ ir-sources:
 	python3 scripts/ir_sources.py $(PLACED_DEF)
 
 # sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own scripts, for
-# release 1.0 and then for the release 1.1 ECO on its layout
+# release 1.0, the release 1.1 ECO on its layout and the release 2.0 grade
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -102,10 +115,14 @@ ECO1_SIGNOFF_CONFIG := signoff/ivanhoe_tre_eco1.toml
 ECO1_OWN_CHECKS = drop-counter-test eco1-check-floorplan eco1-check-netlist eco1-reset-sim eco1-final-equiv \
 	eco1-vt-mix eco1-flow-gate eco1-clock-gates eco1-scan-sim eco1-path-groups eco1-clock-report eco1-views \
 	eco1-views-checks
+FAST_OWN_CHECKS = fast-check-floorplan fast-check-netlist fast-reset-sim fast-final-equiv fast-equiv-release11 \
+	fast-latency fast-latency-bad fast-bench fast-bench-bad fast-gatesim fast-gatesim-bad fast-vt-mix \
+	fast-flow-gate fast-early fast-clock-gates fast-scan-sim fast-path-groups fast-clock-report fast-views \
+	fast-views-checks
 SIGNOFF_CHECKS_DIR = build/checks/signoff
 
 # Every own check runs after a failed sign-off too. The target fails unless the command printed SIGNOFF PASS
-# on both configurations and every own check passed, and it ends with one line for each.
+# on all three configurations and every own check passed, and it ends with one line for each.
 signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final views
 	rm -rf $(SIGNOFF_CHECKS_DIR)
@@ -114,17 +131,20 @@ signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) eco1-synth
 	$(MAKE) eco1-layout eco1-views
 	signoff run $(ECO1_SIGNOFF_CONFIG) > build/signoff_eco1.log 2>&1; tail -n 30 build/signoff_eco1.log
+	$(MAKE) fast-flow
+	$(MAKE) fast-views
+	signoff run $(FAST_SIGNOFF_CONFIG) > build/signoff_fast.log 2>&1; tail -n 30 build/signoff_fast.log
 	$(MAKE) signoff-own
 
 signoff-own:
 	mkdir -p $(SIGNOFF_CHECKS_DIR)
-	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_CHECKS_DIR)/$$check.log 2>&1; \
 	    echo $$? > $(SIGNOFF_CHECKS_DIR)/$$check.status; \
 	done
 	@failed=0; \
 	echo "summary of make signoff"; \
-	for run in signoff:release-1.0 signoff_eco1:release-1.1; do \
+	for run in signoff:release-1.0 signoff_eco1:release-1.1 signoff_fast:release-2.0; do \
 	    log=build/$${run%%:*}.log; \
 	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log 2>/dev/null | tail -n 1); \
 	    case "$$verdict" in \
@@ -132,7 +152,7 @@ signoff-own:
 	        *) echo "  FAIL  signoff command, $${run#*:}: $${verdict:-no verdict in $$log}"; failed=1;; \
 	    esac; \
 	done; \
-	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS); do \
 	    if [ "$$(cat $(SIGNOFF_CHECKS_DIR)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        echo "  PASS  $$check"; \
 	    else \

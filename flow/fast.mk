@@ -108,3 +108,22 @@ fast-clock-report:
 FAST_SIGNOFF_CONFIG := signoff/ivanhoe_tre_fast.toml
 fast-early:
 	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_RESULTS)/3_place.def --out build/signoff/fast_early
+
+# failing and near endpoints at SS by cause and path group: the trial after its clock tree, with placement
+# parasitics, and the grade's final layout with its parasitics
+CAUSES_SLACK ?= 30
+FAST_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/fast-trial
+define path_causes
+mkdir -p $(dir $(3))
+CAUSES_DEF=$(1) CAUSES_SPEF=$(2) CAUSES_SDC=$(FAST_SDC) CAUSES_REPORT=$(3) CAUSES_SLACK=$(4) \
+	openroad -no_init -threads 4 -exit scripts/path_causes.tcl > $(3:.txt=.log) 2>&1
+python3 scripts/path_causes.py $(3) > $(3:.txt=.rpt)
+cat $(3:.txt=.rpt)
+endef
+
+.PHONY: fast-trial-causes fast-causes
+fast-trial-causes:
+	$(call path_causes,$(FAST_TRIAL_RESULTS)/4_cts.def,,$(FAST_DIR)/causes/trial_cts.txt,$(CAUSES_SLACK))
+
+fast-causes:
+	$(call path_causes,$(FAST_FINAL_DEF),$(FAST_FINAL_SPEF),$(FAST_DIR)/causes/final.txt,$(CAUSES_SLACK))
