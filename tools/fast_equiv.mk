@@ -1,6 +1,7 @@
 # equivalence of the grade with release 1.1
 # The grade keeps every register of release 1.1 and changes only the logic between them, so its synthesized
-# netlist is proved against release 1.1's RTL with free registers.
+# netlist is proved against release 1.1's RTL with free registers, guided by the stages of the grade's own
+# synthesis. Without them the search had found no relation after 2,322 s.
 FAST_EQUIV_DIR = $(FAST_DIR)/equiv_release11
 
 .PHONY: fast-equiv-release11
@@ -10,6 +11,7 @@ fast-equiv-release11: fast-synth eco1-sources
 	mkdir -p $(FAST_EQUIV_DIR)/in
 	cp $(ECO1_DIR)/synth/equiv/in/ref.v $(ECO1_DIR)/synth/equiv/in/ref.v.boxes $(FAST_EQUIV_DIR)/in/
 	cp $(FAST_DIR)/synth/ivanhoe_tre.v $(FAST_EQUIV_DIR)/in/grade.v
+	cp -r $(FAST_DIR)/synth/equiv/in/hints $(FAST_EQUIV_DIR)/in/hints
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -25,6 +27,7 @@ fast-equiv-release11: fast-synth eco1-sources
 	    "clock: ['clk_core', 'clk_cfg']" \
 	    "control_rule: off" \
 	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
 	    "report_json: 'report.json'" \
 	    "log_file: 'equiv.log'" \
 	    "threads: $(SYNTH_THREADS)" \
