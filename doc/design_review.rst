@@ -236,7 +236,7 @@ The findings below concern the release 2.0 speed grade, a new layout of release 
      - A utilization of 63% cannot hold for the grade's larger netlist in the fixed outline.
      - low
      - The utilization is stated in the grade's settings and held to at most 70%.
-     - ``make fast-check-floorplan`` (63.82%, stated 63.8%)
+     - ``make fast-check-floorplan`` (63.83%, stated 63.8%, fast-3)
    * - R28
      - The terms of the stage budget did not add up (709 - 100 - 21 - 30 - 45 = 513 ps, not 470 ps).
      - low

@@ -379,13 +379,13 @@ grade's period, and they differ from release 1.0's in the following figures only
      - 130.2 ps
 
 The other port budgets keep their values in ps, and ``clk_cfg`` stays at 4.069 ns. The grade's clock tree is
-built as release 1.0's. Its ``clk_core`` insertion reaches at most 327.2 ps (mean 313.3 ps) with 29.4 ps of
-skew at SS, and 225.8 ps with 21.6 ps of skew at FF. ``clk_cfg`` reaches 125.1 ps with 5.2 ps of skew at SS
-(signoff-8). The latency differs a little from release 1.0's, so the modem's clock balancing takes it from the
+built as release 1.0's. Its ``clk_core`` insertion reaches at most 322.2 ps (mean 308.1 ps) with 31.1 ps of
+skew at SS, and 222.6 ps with 21.8 ps of skew at FF. ``clk_cfg`` reaches 128.9 ps with 2.8 ps of skew at SS
+(signoff-8, ``make fast-clock-report``). The latency differs a little from release 1.0's, so the modem's clock balancing takes it from the
 clock-tree arcs of the grade's own timing models.
 
-The grade is not signed off. Its timing and layout checks pass in signoff-8, with setup at +32.2 ps (SS) and
-hold at +7.6 ps (FF), but the testbench cannot yet run at the grade's period, so the checks that need it are
+The grade is not signed off. Its timing and layout checks pass in signoff-8, with setup at +31.1 ps (SS) and
+hold at +5.0 ps (FF), but the testbench cannot yet run at the grade's period, so the checks that need it are
 pending, power and IR drop among them. Scaled from release 1.1 by the clock and the SRAM powers, the static IR
 drop is estimated at about 1.0% on ``VDD`` and 1.9% on ``VSS``. This is an estimate only, and like the figures
 of section Power it assumes the feed points given there.

@@ -673,13 +673,13 @@ behind it:
 - ``res_valid`` and ``res_last``
 
 The value of each register for a beat that leaves and for a beat that stays is computed from registers ahead
-of it, and ``res_ready`` only selects between the two. The bypass select, which passes a pushed beat straight
-to the output stage when the store is empty, matters only in a cycle in which the output stage loads, and a
-loading output stage is always free, so it needs no ``res_ready``. No register is added or removed, and no
-register's next value changes, so no cycle at any port changes.
+of it, and ``res_ready`` only selects between the two. The output stage's data select is made the same way,
+between the beat for a leaving and for a staying output beat, so that the gated output register keeps release
+1.1's input in the cycles in which it holds as well. No register is added or removed, and no register's next
+value changes, so no cycle at any port changes.
 
 The grade is synthesized at 651 ps with its own constraints. At that period synthesis builds faster structures
-on the deep cones, and sign-off counts 58,995 cells in the netlist (signoff-8), 4.6% more than the 56,401 of
+on the deep cones, and sign-off counts 58,818 cells in the netlist (signoff-8), 4.3% more than the 56,401 of
 release 1.1 (signoff-7). The deepest stages of release 1.1 have 13 levels (the lane products and the
 derotators, trial-1), the depth that the budget above allows.
 
@@ -695,13 +695,13 @@ The grade's flow settings (``flow/config_fast.mk``) include those of release 1.0
 constraints file and the stated utilization. The floorplan, the placement of macros and pins, the power grid,
 scan, the clock tree (trunk, H-tree, clock-gate copies per tap and SLVT clock cells) and the repair settings
 (setup margin 30 ps, hold margin 10 ps) are those of release 1.0. No macro or region is moved, because the
-routed timing met with margin (fast-2) and no failing or near path was bound by wire or placement. The
-capture-buffer read through the ten-way bank mux keeps more than 80 ps at SS, and the ``broadcast`` group keeps
-71.0 ps (signoff-8). The clock tree meets its insertion and skew limits unchanged (see Results below).
+routed timing met with margin (fast-3) and no failing or near path was bound by wire or placement. No path from
+an SRAM, the capture-buffer read through the ten-way bank mux included, comes within 50 ps at SS, and the
+``broadcast`` group keeps 45.8 ps (fast-3). The clock tree meets its insertion and skew limits unchanged (see Results below).
 
 The outline is fixed, so the grade's larger netlist fills more of the core. The floorplan check
-(``make fast-check-floorplan``) measures 63.82% of the core in cells and macros at the floorplan, against the
-63.8% stated in the grade's settings and the limit of 70%, and 64.39% after placement.
+(``make fast-check-floorplan``) measures 63.83% of the core in cells and macros at the floorplan, against the
+63.8% stated in the grade's settings and the limit of 70%, and 64.66% after placement (fast-3).
 
 Results
 ~~~~~~~
@@ -725,8 +725,14 @@ Results
      - the grade's sources without the result-link change, synthesized at 651 ps
      - routed, +11.2 ps. Every endpoint under +30 ps is a ``res_ready`` path into the result link.
    * - fast-2
+     - the grade's sources with the result-link change, the output stage's data select still without
+       ``res_ready``
+     - routed, +32.8 ps setup at SS and +7.5 ps hold at FF in the flow's final report. The proof against
+       release 1.1's RTL found no relation for the output stage's data registers.
+   * - fast-3
      - the grade's sources
-     - routed, +32.8 ps setup at SS and +7.5 ps hold at FF in the flow's final report
+     - no endpoint fails after the tree; routed, +30.8 ps setup at SS and +5.7 ps hold at FF in the flow's
+       final report
 
 Sign-off of the grade (signoff-8) uses ``signoff/ivanhoe_tre_fast.toml``, which includes the grade's locked limits
 (``signoff/ivanhoe_tre_fast.limits.toml``). Its timing, clocks, electrical, sdc, constraints, exceptions,
@@ -740,15 +746,15 @@ holds the ports, pins, pin order and outline to release 1.0's final DEF.
    * - figure
      - value
    * - setup slack, ``func``, SS
-     - +32.2 ps
+     - +31.1 ps
    * - hold slack, ``func``, FF
-     - +7.6 ps
+     - +5.0 ps
    * - setup slack, ``func``, TT
-     - +109.7 ps
+     - +104.2 ps
    * - setup slack, ``shift``, SS
-     - +191.3 ps
+     - +230.7 ps
    * - SLVT share of the standard cells
-     - 14.4%
+     - 11.7%
 
 .. list-table:: Path groups (signoff-8, ``make fast-path-groups``, ps)
    :header-rows: 1
@@ -757,17 +763,17 @@ holds the ports, pins, pin order and outline to release 1.0's final DEF.
      - ``stall``
      - ``broadcast``
    * - setup, SS
-     - +135.2
-     - +71.0
+     - +143.0
+     - +45.8
    * - hold, SS
-     - +33.7
-     - +31.8
+     - +33.6
+     - +30.8
    * - setup, FF
-     - +334.0
-     - +321.5
+     - +335.2
+     - +313.4
    * - hold, FF
-     - +12.5
-     - +9.6
+     - +10.7
+     - +8.4
 
 .. list-table:: Clock insertion and skew (signoff-8, ``make fast-clock-report``, ps)
    :header-rows: 1
@@ -776,26 +782,26 @@ holds the ports, pins, pin order and outline to release 1.0's final DEF.
      - largest insertion
      - skew
    * - ``clk_core``, SS
-     - 327.2 (mean 313.3)
-     - 29.4
+     - 322.2 (mean 308.1)
+     - 31.1
    * - ``clk_core``, FF
-     - 225.8
-     - 21.6
+     - 222.6
+     - 21.8
    * - tap ne, SS
-     - 317.4
-     - 19.6
+     - 314.8
+     - 23.7
    * - tap nw, SS
-     - 327.2
-     - 21.4
+     - 322.2
+     - 18.7
    * - tap se, SS
-     - 326.1
-     - 22.2
+     - 318.9
+     - 16.2
    * - tap sw, SS
-     - 316.6
-     - 9.0
+     - 311.8
+     - 12.3
    * - ``clk_cfg``, SS
-     - 125.1
-     - 5.2
+     - 128.9
+     - 2.8
 
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

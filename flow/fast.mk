@@ -127,3 +127,9 @@ fast-trial-causes:
 
 fast-causes:
 	$(call path_causes,$(FAST_FINAL_DEF),$(FAST_FINAL_SPEF),$(FAST_DIR)/causes/final.txt,$(CAUSES_SLACK))
+
+# the README's picture of the grade's layout, from its final DEF
+.PHONY: fast-layout-picture
+fast-layout-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FAST_FINAL_DEF) IMAGE_PNG=doc/layout_fast.png IMAGE_RESOLUTION=0.55 \
+	    IMAGE_SUPPLY=false IMAGE_WIRES=true openroad -no_init -exit flow/image.tcl > $(FAST_DIR)/layout_picture.log 2>&1

@@ -403,3 +403,57 @@ includes them too.
      - 56,401
      - release bars of the release 1.1 configuration on signoff-7's build of c5f71b9: SIGNOFF PASS, 31 checks,
        nothing open (release-2.rst)
+   * - trial-1
+     - route
+     - 1.9
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 19,957
+     - 63,828
+     - release 1.1's netlist at 651 ps with release 1.0's scripts; after the tree 87 endpoints under 0 (84
+       ``res_ready`` port paths, 3 stages of 13 levels), worst -24.0 (trial-1.rst)
+   * - fast-1
+     - route
+     - 11.2
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - the grade's sources synthesized at 651 ps (59,126 cells), no RTL change; every endpoint under +30 ps a
+       ``res_ready`` path (fast-1.rst)
+   * - fast-2
+     - route
+     - 32.8
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - the result link with ``res_ready`` as last select (59,010 cells); sign-off +32.2 / +7.6 with the bench checks
+       open, views check 7.7 ps over, no answer from the proof against release 1.1 (fast-1.rst)
+   * - fast-3
+     - route
+     - 30.8
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 20,342
+     - 68,340
+     - the data select too (58,833 cells); proved equal to release 1.1's RTL; the grade's layout (fast-1.rst)
+   * - signoff-8
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - the grade's configuration on fast-3: SIGNOFF OPEN, 23 checks pass, bench, gate simulation, coverage, mutants,
+       power, IR and the bench goals open because the locked testbench stops at 0.651 ns (signoff-8.rst)
