@@ -457,3 +457,26 @@ includes them too.
      - 58,818
      - the grade's configuration on fast-3: SIGNOFF OPEN, 23 checks pass, bench, gate simulation, coverage, mutants,
        power, IR and the bench goals open because the locked testbench stops at 0.651 ns (signoff-8.rst)
+   * - signoff-9
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - ``make signoff`` from a clean checkout of b88e6ff: SIGNOFF PASS on releases 1.0 (30 checks) and 1.1 (31),
+       whose final DEFs equal signoff-7's, SIGNOFF OPEN on release 2.0 (24 checks, DEF equal to fast-3's); all 45
+       own scripts pass (signoff-9.rst)
+   * - release-3
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - release bars of the grade's configuration on signoff-9's build: SIGNOFF FAIL, 24 checks pass and the 7
+       that the testbench stops fail (release-3.rst)
