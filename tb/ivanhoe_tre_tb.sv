@@ -85,9 +85,9 @@ module ivanhoe_tre_tb;
   );
 
   // clocks
-  // clk_core is rounded to a multiple of 8 ps and clk_cfg is exactly 23/4 of it, so the two clocks
-  // repeat their phase every 4 clk_cfg cycles and a START raised on every fourth clk_cfg edge is
-  // seen by the core at the same point of its cycle each time.
+  // clk_core is rounded to a multiple of 8 ps and clk_cfg is the whole number of quarters of it nearest
+  // 4.069 ns, so the two clocks repeat their phase every 4 clk_cfg cycles and a START raised on every
+  // fourth clk_cfg edge is seen by the core at the same point of its cycle each time.
   real    period_ns = 0.709;
   longint core_ps;
   longint cfg_ps;
@@ -98,7 +98,7 @@ module ivanhoe_tre_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     core_ps = 8 * longint'($rtoi(period_ns * 125.0 + 0.5));
-    cfg_ps = core_ps * 23 / 4;
+    cfg_ps = core_ps * longint'($rtoi(4069.0 * 4.0 / core_ps + 0.5)) / 4;
     core_half_ns = core_ps / 2000.0;
     cfg_half_ns = cfg_ps / 2000.0;
     cfg_offset_ns = (core_ps / 16) / 1000.0;
