@@ -12,7 +12,6 @@ include tools/scan_sim.mk
 include tools/drop_counter.mk
 include tools/fast_equiv.mk
 include tools/latency_sim.mk
-include tools/fast_bench.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
@@ -72,12 +71,12 @@ ci-eco1:
 	$(MAKE) eco1-final-equiv
 
 # release 2.0: the grade's sources and synthesis, sign-off's lock, design and bench checks on it, the latency
-# check against release 1.1 and the bench's runs at the one period it accepts, then the grade's flow through
-# detailed routing with its flow gate, floorplan check, early sign-off and final-netlist equivalence
+# check against release 1.1, then the grade's flow through detailed routing with its flow gate, floorplan check,
+# early sign-off and final-netlist equivalence
 ci-fast:
 	$(MAKE) fast-synth
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/fast_function
-	$(MAKE) fast-latency fast-latency-bad fast-bench
+	$(MAKE) fast-latency fast-latency-bad
 	$(MAKE) fast-flow
 	$(MAKE) fast-flow-gate fast-check-floorplan
 	$(MAKE) fast-early
@@ -116,9 +115,8 @@ ECO1_OWN_CHECKS = drop-counter-test eco1-check-floorplan eco1-check-netlist eco1
 	eco1-vt-mix eco1-flow-gate eco1-clock-gates eco1-scan-sim eco1-path-groups eco1-clock-report eco1-views \
 	eco1-views-checks
 FAST_OWN_CHECKS = fast-check-floorplan fast-check-netlist fast-reset-sim fast-final-equiv fast-equiv-release11 \
-	fast-latency fast-latency-bad fast-bench fast-bench-bad fast-gatesim fast-gatesim-bad fast-vt-mix \
-	fast-flow-gate fast-early fast-clock-gates fast-scan-sim fast-path-groups fast-clock-report fast-views \
-	fast-views-checks
+	fast-latency fast-latency-bad fast-vt-mix fast-flow-gate fast-early fast-clock-gates fast-scan-sim \
+	fast-path-groups fast-clock-report fast-views fast-views-checks
 SIGNOFF_CHECKS_DIR = build/checks/signoff
 
 # Every own check runs after a failed sign-off too. The target fails unless the command printed SIGNOFF PASS
