@@ -13,44 +13,55 @@ LATENCY_TESTS ?= workload collisions refused capture fullscale tracking w1000 la
 # backpressure is compared where no offset is stated, and then its traces must be identical
 LATENCY_SAME_TESTS = $(if $(filter 0,$(FAST_RESULT_OFFSET)),backpressure)
 
-# At 0.651 ns the bench would make clk_cfg 3.726 ns, 23/4 of clk_core, and stop, since it holds clk_cfg within
-# 1% of 4.069 ns. Both designs run at 0.709 ns instead, with the same cycles, because the ratio is fixed.
-LATENCY_PERIOD_NS ?= 0.709
+# both designs at the grade's period and at release 1.1's, whose cycles must agree as well
+LATENCY_PERIODS ?= 0.651 0.709
 
 # result records of the grade later than release 1.1's by this many clk_core cycles, as its interface table states
 FAST_RESULT_OFFSET ?= 0
 
-# one run of the bench on the source tree $(1), with the port monitor bound into the top
+# one run of the bench on the source tree $(1) at the period $(2), with the port monitor bound into the top
 define latency_run
 	mkdir -p $(@D)
 	rm -f $@ $@.part
 	$(LATENCY_SIM) $(1)/rtl/*.sv $(LATENCY_CELLS) $(1)/tb/models/*.sv $(addprefix $(1)/tb/,$(LATENCY_BENCH)) \
-	    $(LATENCY_MONITOR) +test=$* +period_ns=$(LATENCY_PERIOD_NS) +latency_trace=$@.part \
+	    $(LATENCY_MONITOR) +test=$* +period_ns=$(2) +latency_trace=$@.part \
 	    > $(@:.trace=.log) 2>&1 || { tail -n 25 $(@:.trace=.log); exit 1; }
 	grep -q '^BENCH PASS' $(@:.trace=.log) || \
 	    { grep -m 1 'BENCH FAIL' $(@:.trace=.log) || tail -n 25 $(@:.trace=.log); exit 1; }
 	mv $@.part $@
 endef
 
-$(LATENCY_DIR)/reference/%.trace: $(LATENCY_REFERENCE)/.patched $(LATENCY_MONITOR)
-	$(call latency_run,$(LATENCY_REFERENCE))
+define latency_rules
+$(LATENCY_DIR)/$(1)/reference/%.trace: $(LATENCY_REFERENCE)/.patched $(LATENCY_MONITOR)
+	$$(call latency_run,$(LATENCY_REFERENCE),$(1))
 
-$(LATENCY_DIR)/grade/%.trace: $(LATENCY_GRADE)/.patched $(LATENCY_MONITOR)
-	$(call latency_run,$(LATENCY_GRADE))
+$(LATENCY_DIR)/$(1)/grade/%.trace: $(LATENCY_GRADE)/.patched $(LATENCY_MONITOR)
+	$$(call latency_run,$(LATENCY_GRADE),$(1))
 
-$(LATENCY_DIR)/bad/%.trace: $(LATENCY_BAD)/.patched $(LATENCY_MONITOR)
-	$(call latency_run,$(LATENCY_BAD))
+$(LATENCY_DIR)/$(1)/bad/%.trace: $(LATENCY_BAD)/.patched $(LATENCY_MONITOR)
+	$$(call latency_run,$(LATENCY_BAD),$(1))
+endef
 
-LATENCY_PAIRS = $(foreach test,$(LATENCY_TESTS) $(2),\
-    $(LATENCY_DIR)/reference/$(test).trace $(LATENCY_DIR)/$(1)/$(test).trace)
+$(foreach period,$(LATENCY_PERIODS),$(eval $(call latency_rules,$(period))))
+
+# trace pairs of release 1.1 and of the copy $(2) at the period $(1), for the runs $(LATENCY_TESTS) and $(3)
+LATENCY_PAIRS = $(foreach test,$(LATENCY_TESTS) $(3),\
+    $(LATENCY_DIR)/$(1)/reference/$(test).trace $(LATENCY_DIR)/$(1)/$(2)/$(test).trace)
 
 .PHONY: fast-latency fast-latency-bad
 # the runs one at a time, since other work shares the machine
 .NOTPARALLEL: fast-latency fast-latency-bad
 
-fast-latency: eco1-sources fast-sources $(call LATENCY_PAIRS,grade,$(LATENCY_SAME_TESTS))
-	python3 scripts/compare_latency.py --offset $(FAST_RESULT_OFFSET) $(call LATENCY_PAIRS,grade,$(LATENCY_SAME_TESTS)) \
-	    > $(LATENCY_DIR)/grade/compare.txt; status=$$?; cat $(LATENCY_DIR)/grade/compare.txt; exit $$status
+fast-latency: eco1-sources fast-sources \
+    $(foreach period,$(LATENCY_PERIODS),$(call LATENCY_PAIRS,$(period),grade,$(LATENCY_SAME_TESTS)))
+	for period in $(LATENCY_PERIODS); do \
+	    echo "at $$period ns"; \
+	    python3 scripts/compare_latency.py --offset $(FAST_RESULT_OFFSET) \
+	        $(foreach test,$(LATENCY_TESTS) $(LATENCY_SAME_TESTS),\
+	            $(LATENCY_DIR)/$$period/reference/$(test).trace $(LATENCY_DIR)/$$period/grade/$(test).trace) \
+	        > $(LATENCY_DIR)/$$period/grade/compare.txt; status=$$?; \
+	    cat $(LATENCY_DIR)/$$period/grade/compare.txt; [ $$status = 0 ] || exit 1; \
+	done
 
 # the grade with one register on the tracker's done pulse, which holds every result record back one cycle and
 # leaves the start record, the handshake and the bench's own figures as they were
@@ -65,8 +76,13 @@ $(LATENCY_BAD)/.patched: $(LATENCY_GRADE)/.patched
 
 # The check must fail on the copy with a difference, not for want of a trace, and pass once the copy's
 # offset of one cycle is given.
-fast-latency-bad: eco1-sources fast-sources $(call LATENCY_PAIRS,bad)
-	! python3 scripts/compare_latency.py $(call LATENCY_PAIRS,bad) > $(LATENCY_DIR)/bad/compare.txt
-	cat $(LATENCY_DIR)/bad/compare.txt
-	grep -q ': first difference: ' $(LATENCY_DIR)/bad/compare.txt
-	python3 scripts/compare_latency.py --offset 1 $(call LATENCY_PAIRS,bad)
+fast-latency-bad: eco1-sources fast-sources $(foreach period,$(LATENCY_PERIODS),$(call LATENCY_PAIRS,$(period),bad))
+	for period in $(LATENCY_PERIODS); do \
+	    echo "at $$period ns"; \
+	    pairs="$(foreach test,$(LATENCY_TESTS),\
+	        $(LATENCY_DIR)/$$period/reference/$(test).trace $(LATENCY_DIR)/$$period/bad/$(test).trace)"; \
+	    ! python3 scripts/compare_latency.py $$pairs > $(LATENCY_DIR)/$$period/bad/compare.txt || exit 1; \
+	    cat $(LATENCY_DIR)/$$period/bad/compare.txt; \
+	    grep -q ': first difference: ' $(LATENCY_DIR)/$$period/bad/compare.txt || exit 1; \
+	    python3 scripts/compare_latency.py --offset 1 $$pairs || exit 1; \
+	done
