@@ -216,8 +216,8 @@ The findings below concern the release 2.0 speed grade, a new layout of release 
      - high
      - Deep stages are closed without new registers. A register is added only with its latency stated in the
        interface document.
-     - ``make fast-latency`` (9 runs, traces identical to release 1.1's), ``make fast-latency-bad`` and
-       ``make fast-equiv-release11``
+     - ``make fast-latency`` (9 runs at 0.651 ns and 9 at 0.709 ns, traces identical to release 1.1's),
+       ``make fast-latency-bad`` and ``make fast-equiv-release11``
    * - R25
      - A trial run through placement has ideal clocks, so a 13-level stage that reads +39 ps there reads about
        -11 ps at sign-off.
@@ -230,8 +230,7 @@ The findings below concern the release 2.0 speed grade, a new layout of release 
      - low
      - The grade's limits give 1.634 mW per ``fakeram_256x64`` and 0.872 mW per ``fakeram7_256x32``, and the
        workload runs at the grade's period.
-     - the power and IR checks of the grade's sign-off, which cannot run until the testbench accepts the
-       grade's clocks (pending, with an estimate in the specification, section Release 2.0 speed grade)
+     - the power and IR checks of the grade's sign-off at 0.651 ns (signoff-10)
    * - R27
      - A utilization of 63% cannot hold for the grade's larger netlist in the fixed outline.
      - low
@@ -243,3 +242,12 @@ The findings below concern the release 2.0 speed grade, a new layout of release 
      - Every term is listed, the repair margin included, which gives 425 ps and 13 LVT levels at 651 ps.
      - the specification, section Release 2.0 speed grade, and the stage depths read in trial-1 (13 levels in
        the lane products and the derotators)
+   * - R29
+     - Found by the grade's first sign-off run, not by the review. The testbench made ``clk_cfg`` exactly 23/4
+       of the rounded ``clk_core``, so at 0.651 ns (648 ps) ``clk_cfg`` was 3,726 ps and the testbench's start
+       check, which wants 4.069 ns within 1%, stopped every run before reset.
+     - high
+     - The clock ratio follows the period. ``clk_cfg`` is the whole number of quarters of ``clk_core`` nearest
+       4.069 ns (25/4 at 648 ps, 23/4 at 712 ps), and the phase repeat of four ``clk_cfg`` cycles is kept.
+     - the grade's sign-off at 0.651 ns with every check run (signoff-10), and the 12 bench logs of releases
+       1.0 and 1.1 at 0.709 ns, identical before and after the change (bench-1)
