@@ -31,6 +31,9 @@ ivanhoe_tre_eco1,setup_slack_ns,0.035592
 ivanhoe_tre_eco1,synth_cells,56401
 ivanhoe_tre_eco1,timed_endpoints,64734
 ivanhoe_tre_eco1,wire_length_um,327074
+ivanhoe_tre_fast,bench_burst_cycles,16384
+ivanhoe_tre_fast,bench_cycles,66091
+ivanhoe_tre_fast,bench_window_cycles,16384
 ivanhoe_tre_fast,cell_area_um2,11419
 ivanhoe_tre_fast,core_area_um2,30051.5
 ivanhoe_tre_fast,die_area_um2,30820.8
@@ -39,6 +42,7 @@ ivanhoe_tre_fast,exceptions,8
 ivanhoe_tre_fast,hold_slack_ns,0.004984
 ivanhoe_tre_fast,max_delays_ns,0.651
 ivanhoe_tre_fast,period_ns,0.651
+ivanhoe_tre_fast,power_mw,138.355
 ivanhoe_tre_fast,setup_slack_ns,0.031127
 ivanhoe_tre_fast,synth_cells,58818
 ivanhoe_tre_fast,timed_endpoints,64775
