@@ -480,3 +480,16 @@ includes them too.
      - 58,818
      - release bars of the grade's configuration on signoff-9's build: SIGNOFF FAIL, 24 checks pass and the 7
        that the testbench stops fail (release-3.rst)
+   * - bench-1
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - testbench's ``clk_cfg`` made the quarter ratio nearest 4.069 ns: bench logs of releases 1.0 and 1.1 at
+       0.709 ns identical to signoff-9's; the grade's sign-off on fast-3 at 0.651 ns passes bench, gate
+       simulation, coverage, mutants, power (138.4 mW) and IR (0.91%, 1.60%), and the record once written
+       (bench-1.rst)
