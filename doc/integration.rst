@@ -384,8 +384,26 @@ skew at SS, and 222.6 ps with 21.8 ps of skew at FF. ``clk_cfg`` reaches 128.9 p
 (signoff-8, ``make fast-clock-report``). The latency differs a little from release 1.0's, so the modem's clock balancing takes it from the
 clock-tree arcs of the grade's own timing models.
 
-The grade is not signed off. Its timing and layout checks pass in signoff-8, with setup at +31.1 ps (SS) and
-hold at +5.0 ps (FF), but the testbench cannot yet run at the grade's period, so the checks that need it are
-pending, power and IR drop among them. Scaled from release 1.1 by the clock and the SRAM powers, the static IR
-drop is estimated at about 1.0% on ``VDD`` and 1.9% on ``VSS``. This is an estimate only, and like the figures
-of section Power it assumes the feed points given there.
+The grade is signed off at 0.651 ns (signoff-10), with setup at +31.1 ps (SS) and hold at +5.0 ps (FF). On the
+sign-off workload at the grade's period it draws 138.4 mW at the typical corner, with the SRAM powers of
+1.634 mW per ``fakeram_256x64`` and 0.872 mW per ``fakeram7_256x32``. With the feed points of section Power, its
+static IR drop is as follows.
+
+.. list-table:: Static IR drop of the grade below the feed points (signoff-10, estimates)
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - share of the 3% limit
+     - left to the modem's grid
+   * - ``VDD``
+     - 6.4 mV, 0.91%
+     - 30%
+     - 2.09%, 14.6 mV
+   * - ``VSS``
+     - 11.2 mV, 1.60%
+     - 53%
+     - 1.40%, 9.8 mV
+
+The worst ``VDD`` point lies at the replica store's SRAM (126.87, 71.81 um) and the worst ``VSS`` point at a
+clock buffer near the south-west corner (40.23, 15.66 um).

@@ -734,12 +734,13 @@ Results
      - no endpoint fails after the tree; routed, +30.8 ps setup at SS and +5.7 ps hold at FF in the flow's
        final report
 
-Sign-off of the grade (signoff-8) uses ``signoff/ivanhoe_tre_fast.toml``, which includes the grade's locked limits
-(``signoff/ivanhoe_tre_fast.limits.toml``). Its timing, clocks, electrical, sdc, constraints, exceptions,
-crossings, equivalence, rtl, placement, macros, grid, routing, DRC, LVS and frozen checks pass. The frozen check
-holds the ports, pins, pin order and outline to release 1.0's final DEF.
+Sign-off of the grade uses ``signoff/ivanhoe_tre_fast.toml``, which includes the grade's locked limits
+(``signoff/ivanhoe_tre_fast.limits.toml``). Every check passes at 0.651 ns (signoff-10), the bench, gate
+simulation, coverage, mutant, power and IR-drop checks included. The frozen check holds the ports, pins, pin
+order and outline to release 1.0's final DEF. The timing figures are those of signoff-8, whose layout signoff-10
+rebuilt byte for byte.
 
-.. list-table:: Sign-off figures of the grade (signoff-8)
+.. list-table:: Sign-off figures of the grade (signoff-10)
    :header-rows: 1
    :widths: 60 40
 
@@ -755,6 +756,16 @@ holds the ports, pins, pin order and outline to release 1.0's final DEF.
      - +230.7 ps
    * - SLVT share of the standard cells
      - 11.7%
+   * - ``window_cycles`` and ``burst_cycles``
+     - 16,384 and 16,384
+   * - coverage, lines and branches
+     - 97.8% and 97.9%
+   * - mutants caught, main draw and control logic
+     - 30 of 30 and 18 of 20
+   * - power of the workload, TT
+     - 138.4 mW (estimate)
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.91% and 1.60% (estimates)
 
 .. list-table:: Path groups (signoff-8, ``make fast-path-groups``, ps)
    :header-rows: 1
@@ -806,14 +817,11 @@ holds the ports, pins, pin order and outline to release 1.0's final DEF.
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench cannot run at the grade's period. Sign-off appends ``+period_ns=0.651``, the testbench
-rounds ``clk_core`` to 648 ps and makes ``clk_cfg`` 23/4 of it (3.726 ns), and its own start check, which holds
-``clk_cfg`` within 1% of 4.069 ns, stops every run before reset. The testbench, gate simulation, coverage,
-mutant, power and IR-drop checks of sign-off therefore cannot pass for the grade. They are listed as pending in
-``signoff/pending`` with that reason, and the grade is not signed off until the testbench follows 4.069 ns.
-
-The testbench keeps the ratio of its two clocks fixed, so the cycles of its runs do not depend on the period.
-The following stand in for the pending checks:
+Sign-off runs the testbench with ``+period_ns=0.651``, so ``clk_core`` is 648 ps and ``clk_cfg`` is 25/4 of
+it, 4,050 ps (the testbench notes, section Clocks and measured cycles). Its 12 runs pass on the grade's RTL and
+on the synthesized and final netlists at that period, and give the coverage, mutant and power figures above
+(signoff-10). The testbench's throughput figures are differences in which a constant latency cancels, so the
+following checks of the project's own show that the grade keeps release 1.1's cycles at every port:
 
 .. list-table::
    :header-rows: 1
@@ -821,23 +829,21 @@ The following stand in for the pending checks:
 
    * - target
      - what it runs
-   * - ``make fast-bench``
-     - the testbench's 12 runs on the grade's RTL at 0.709 ns
-   * - ``make fast-gatesim``
-     - testbench runs on the grade's netlists at 0.709 ns
    * - ``make fast-latency``
      - release 1.1's RTL and the grade's RTL on the same runs (``workload``, ``collisions``, ``refused``,
-       ``capture``, ``fullscale``, ``tracking``, ``w1000``, ``lanes``, ``backpressure``), with every result
-       beat and register access compared in value and cycle. All 9 pairs of traces are identical.
+       ``capture``, ``fullscale``, ``tracking``, ``w1000``, ``lanes``, ``backpressure``) at 0.651 ns and at
+       0.709 ns, with every result beat and register access compared in value and cycle. All 9 pairs of traces
+       are identical at each period.
    * - ``make fast-latency-bad``
-     - the same check on a copy of the grade with one register on the tracker's done pulse, which must fail.
-       It finds 21 differences in ``workload``, the first at acquisition 0, result beat 0, 16,983 cycles after
-       the ``START`` request against 16,982. The testbench passes that copy, because ``window_cycles`` and
-       ``burst_cycles`` stay at 16,384.
+     - the same check on a copy of the grade with one register on the tracker's done pulse, which must fail at
+       each period. At 0.651 ns it finds 21 differences in ``workload``, the first at acquisition 0, result beat
+       0, 16,985 cycles after the ``START`` request against 16,984. The testbench passes that copy, because
+       ``window_cycles`` and ``burst_cycles`` stay at 16,384.
    * - ``make fast-equiv-release11``
      - the equivalence checker proves the grade's synthesized netlist equal to release 1.1's RTL with free
        registers
 
-IR drop is not measured for the grade. Scaling release 1.1's drop (0.88% on ``VDD``, 1.67% on ``VSS``) by the
-clock and by the SRAM powers (20.7 mW in the fifteen macros, against 19.0 mW at 1.41 GHz) gives about 1.0% and
-1.9%, which is an estimate only.
+With the grade's SRAM powers (1.634 mW per ``fakeram_256x64`` and 0.872 mW per ``fakeram7_256x32``) and the
+workload at 0.651 ns, power is 138.4 mW at TT, against 125.4 mW for release 1.1 at 709 ps, and the static IR
+drop is 0.91% on ``VDD`` and 1.60% on ``VSS`` (signoff-10). Both rest on the SRAMs' abstract views and are
+estimates.
