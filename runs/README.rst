@@ -493,3 +493,25 @@ includes them too.
        0.709 ns identical to signoff-9's; the grade's sign-off on fast-3 at 0.651 ns passes bench, gate
        simulation, coverage, mutants, power (138.4 mW) and IR (0.91%, 1.60%), and the record once written
        (bench-1.rst)
+   * - signoff-10
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - ``make signoff`` from a clean checkout of b530fcd: SIGNOFF PASS on releases 1.0 (30 checks), 1.1 (31) and
+       2.0 (31), final DEFs equal to signoff-7's and fast-3's, all 43 own scripts pass (signoff-10.rst)
+   * - release-4
+     - sign-off
+     - 31.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 20,342
+     - 58,818
+     - release bars of the grade's configuration on signoff-10's build: SIGNOFF PASS, 31 checks, nothing open
+       (release-4.rst)

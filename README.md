@@ -11,14 +11,13 @@ grade of release 1.1's function at 1.536 GHz in the same footprint (both below).
 
 ![routed layout](doc/layout.png)
 
-**Status: releases 1.0 and 1.1 signed off; release 2.0 not signed off.** Release 1.0 is built from commit
-8cfea14 and signed off by signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open
-(`runs/release-1.rst`). Release 1.1 is built from commit c5f71b9 and signed off by signoff-7
-(`runs/signoff-7.rst`, `runs/release-2.rst`). Release 2.0 is built from commit b88e6ff. `make signoff` from a
-clean checkout of that commit rebuilds all three (`runs/signoff-9.rst`): SIGNOFF PASS on releases 1.0 and 1.1,
-whose final layouts are byte for byte those of signoff-7, and SIGNOFF OPEN on release 2.0, with all 45 own
-scripts passing. The open items of release 2.0 stand in `signoff/pending`, so its release run fails
-(`runs/release-3.rst`, section Release 2.0 below). The
+**Status: releases 1.0, 1.1 and 2.0 signed off.** Release 1.0 is built from commit 8cfea14 and signed off by
+signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
+Release 1.1 is built from commit c5f71b9 and signed off by signoff-7 (`runs/signoff-7.rst`,
+`runs/release-2.rst`). Release 2.0 is built from commit b530fcd and signed off by signoff-10, and its release
+run gives SIGNOFF PASS with nothing open (`runs/release-4.rst`). `make signoff` from a clean checkout of that
+commit rebuilds and signs off all three (`runs/signoff-10.rst`), with the final layouts of releases 1.0 and 1.1
+byte for byte those of signoff-7 and every own script passing. The
 table below gives release 1.0.
 
 | target | limit | measured | run |
@@ -95,32 +94,32 @@ locked limits of the grade and holds ports, pins, pin order and outline to relea
 
 ![routed layout of release 2.0](doc/layout_fast.png)
 
-**Status: not signed off.** Every check of the layout and the netlists passes in signoff-8, whose verdict is
-SIGNOFF OPEN. The locked testbench cannot run at the grade's period: it makes `clk_cfg` 23/4 of `clk_core`,
-3.726 ns at 651 ps, and its own clock check then stops every run before reset. Sign-off's bench, gate
-simulation, coverage, mutants, power and IR-drop checks and the two throughput goals therefore stand open in
-`signoff/pending`, with the project's own runs at 0.709 ns standing in where they can. Figures come from the
-build of commit b88e6ff (fast-3, signoff-8), which the clean run signoff-9 repeated byte for byte.
+**Status: signed off.** The testbench takes the grade's period from sign-off, so every check runs at 0.651 ns,
+and signoff-10 gives SIGNOFF PASS on `signoff/ivanhoe_tre_fast.toml` with nothing in `signoff/pending`
+(`runs/bench-1.rst`, `runs/signoff-10.rst`, `runs/release-4.rst`). Figures come from the build of commit b530fcd
+in signoff-10, whose layout is fast-3's byte for byte.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| sign-off command, every check | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, 7 open for the testbench | signoff-8 |
-| clk_core period, setup and hold at SS, TT and FF, both modes | 651 ps, no negative slack | setup +31.1 ps (SS), hold +5.0 ps (FF) | signoff-8 |
-| `stall` and `broadcast` groups, SS and FF | reported apart, no exception | SS setup +143.0 / +45.8 ps, FF hold +10.7 / +8.4 ps | fast-3, `make fast-path-groups` |
-| clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 322.2 / 31.1 ps and 222.6 / 21.8 ps | fast-3, `make fast-clock-report` |
-| SLVT share | at most 32% | 11.7% of standard cells | fast-3, `make fast-vt-mix` |
-| utilization at the floorplan | stated, at most 70% | 63.83%, stated 63.8% | fast-3, `make fast-check-floorplan` |
-| outline, ports, pins, pin order | release 1.0's | equal (frozen check) | signoff-8 |
-| LEF and pin order | equal to release 1.0's | equal byte for byte | fast-3, `make fast-views` |
-| cells | at most 113,000 | 58,818 synthesized, 68,340 standard cells after layout | signoff-8, fast-3 |
-| cycles at every port | release 1.1's, no offset stated | 9 runs, traces identical to release 1.1's | `make fast-latency` |
-| netlist against release 1.1's RTL | proved equal | equal | `make fast-equiv-release11` |
-| final netlist against the grade's RTL | proved equal | equal, two jobs joined at the folded netlist | `make fast-final-equiv` |
-| `window_cycles`, `burst_cycles` at the grade's period | at most 16,384 | not measured (testbench); 16,384 and 16,384 at 0.709 ns | signoff-8, `make fast-bench` |
-| collisions (additional requirement 2) | bit exact, growth equal to the stall count | not run at 651 ps (testbench); 1,103 stalls, bit exact, on the RTL and both netlists at 0.709 ns | `make fast-bench`, `make fast-gatesim` |
-| scan shift through every chain | every chain | 16 of 16 | fast-3, `make fast-scan-sim` |
-| static IR drop at 1.634 / 0.872 mW per SRAM | 3% per rail | not measured (testbench); about 1.0% and 1.9% by arithmetic from release 1.1 | signoff-8 |
-| mutants, coverage | 85% and 70%; 90% | not measured (testbench) | signoff-8 |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | signoff-10 |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 651 ps, no negative slack | setup +31.1 ps (SS), hold +5.0 ps (FF) | signoff-10 |
+| `window_cycles`, `burst_cycles` | at most 16,384 | 16,384 and 16,384 | bench `workload`, signoff-10 |
+| collisions (additional requirement 2) | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal, on the RTL and both netlists | bench and gate simulation `collisions`, signoff-10 |
+| `stall` and `broadcast` groups, SS and FF | reported apart, no exception | SS setup +143.0 / +45.8 ps, FF hold +10.7 / +8.4 ps | signoff-10, `make fast-path-groups` |
+| clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 322.2 / 31.1 ps and 222.6 / 21.8 ps | signoff-10, `make fast-clock-report` |
+| SLVT share | at most 32% | 11.7% of standard cells | signoff-10, `make fast-vt-mix` |
+| utilization at the floorplan | stated, at most 70% | 63.83%, stated 63.8% | signoff-10, `make fast-check-floorplan` |
+| outline, ports, pins, pin order | release 1.0's | equal (frozen check) | signoff-10 |
+| LEF and pin order | equal to release 1.0's | equal byte for byte | signoff-10, `make fast-views` |
+| cells | at most 113,000 | 58,818 synthesized, 68,340 standard cells after layout | signoff-10 |
+| cycles at every port | release 1.1's, no offset stated | 9 runs at 0.651 ns, traces identical to release 1.1's | signoff-10, `make fast-latency` |
+| netlist against release 1.1's RTL | proved equal | equal | signoff-10, `make fast-equiv-release11` |
+| final netlist against the grade's RTL | proved equal | equal, two jobs joined at the folded netlist | signoff-10, `make fast-final-equiv` |
+| scan shift through every chain | every chain | 16 of 16 | signoff-10, `make fast-scan-sim` |
+| power of the workload at TT | none set | 138.4 mW (estimate) | signoff-10 |
+| static IR drop at 1.634 / 0.872 mW per SRAM | 3% per rail | VDD 0.91%, VSS 1.60% (estimates) | signoff-10 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | signoff-10 |
+| coverage | 90% of lines and branches | 97.8% and 97.9% | signoff-10 |
 
 ## Documents
 
@@ -141,7 +140,7 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL; then for release 2.0 the grade's sources and synthesis, sign-off's lock, design and bench checks on the grade, the latency check against release 1.1, the testbench's runs at 0.709 ns, the grade's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL |
+| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL; then for release 2.0 the grade's sources and synthesis, sign-off's lock, design and bench checks on the grade, the latency check against release 1.1 at 0.651 and 0.709 ns, the grade's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for release 1.0, then for the release 1.1 ECO and for the release 2.0 grade |
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
