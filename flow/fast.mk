@@ -115,7 +115,7 @@ CAUSES_SLACK ?= 30
 FAST_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/ivanhoe_tre/fast-trial
 define path_causes
 mkdir -p $(dir $(3))
-CAUSES_DEF=$(1) CAUSES_SPEF=$(2) CAUSES_SDC=$(FAST_SDC) CAUSES_REPORT=$(3) CAUSES_SLACK=$(4) \
+CAUSES_DEF=$(1) CAUSES_SPEF=$(2) CAUSES_SDC=$(if $(5),$(5),$(FAST_SDC)) CAUSES_REPORT=$(3) CAUSES_SLACK=$(4) \
 	openroad -no_init -threads 4 -exit scripts/path_causes.tcl > $(3:.txt=.log) 2>&1
 python3 scripts/path_causes.py $(3) > $(3:.txt=.rpt)
 cat $(3:.txt=.rpt)
