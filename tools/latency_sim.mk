@@ -86,3 +86,21 @@ fast-latency-bad: eco1-sources fast-sources $(foreach period,$(LATENCY_PERIODS),
 	    grep -q ': first difference: ' $(LATENCY_DIR)/$$period/bad/compare.txt || exit 1; \
 	    python3 scripts/compare_latency.py --offset 1 $$pairs || exit 1; \
 	done
+
+# release 1.2 against release 1.1 at 0.709 ns: no register is added and no port cycle moves, so every trace of
+# the bench's runs must be identical, backpressure included
+LATENCY_LP := build/lp/src
+
+$(LATENCY_DIR)/0.709/lp/%.trace: $(LATENCY_LP)/.patched $(LATENCY_MONITOR)
+	$(call latency_run,$(LATENCY_LP),0.709)
+
+.PHONY: lp-latency
+.NOTPARALLEL: lp-latency
+
+lp-latency: eco1-sources lp-sources \
+    $(foreach test,$(LATENCY_TESTS) backpressure,\
+        $(LATENCY_DIR)/0.709/reference/$(test).trace $(LATENCY_DIR)/0.709/lp/$(test).trace)
+	python3 scripts/compare_latency.py --offset 0 \
+	    $(foreach test,$(LATENCY_TESTS) backpressure,\
+	        $(LATENCY_DIR)/0.709/reference/$(test).trace $(LATENCY_DIR)/0.709/lp/$(test).trace) \
+	    > $(LATENCY_DIR)/0.709/lp/compare.txt; status=$$?; cat $(LATENCY_DIR)/0.709/lp/compare.txt; exit $$status
