@@ -12,10 +12,12 @@ include tools/scan_sim.mk
 include tools/drop_counter.mk
 include tools/fast_equiv.mk
 include tools/latency_sim.mk
+include tools/lp_clock_sim.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/fast.mk
+include flow/lp.mk
 
 # own checks on the synthesized netlist
 .PHONY: check-netlist
@@ -27,7 +29,7 @@ check-netlist: build/synth/ivanhoe_tre.v
 SIGNOFF_CONFIG := signoff/ivanhoe_tre.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco1 ci-fast
+.PHONY: ci ci-function ci-flow ci-early ci-eco1 ci-fast ci-lp
 # each step in a make of its own, so that every step sees the files that the steps before it wrote
 ci:
 	$(MAKE) ci-function
@@ -39,6 +41,7 @@ ci:
 	$(MAKE) ci-equiv
 	$(MAKE) ci-eco1
 	$(MAKE) ci-fast
+	$(MAKE) ci-lp
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
@@ -82,6 +85,18 @@ ci-fast:
 	$(MAKE) fast-early
 	$(MAKE) fast-final-equiv
 
+# release 1.2: the build's sources and synthesis, sign-off's lock, design and bench checks on it, the latency check
+# against release 1.1 and the memory-clock checker with its faulty copies, then the build's flow through detailed
+# routing with its flow gate, floorplan check, early sign-off and final-netlist equivalence
+ci-lp:
+	$(MAKE) lp-synth
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/lp_function
+	$(MAKE) lp-latency lp-memory-clocks lp-memory-clocks-bad
+	$(MAKE) lp-flow
+	$(MAKE) lp-flow-gate lp-check-floorplan
+	$(MAKE) lp-early
+	$(MAKE) lp-final-equiv
+
 # own checks on the placed design
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
@@ -103,7 +118,7 @@ ir-sources:
 	python3 scripts/ir_sources.py $(PLACED_DEF)
 
 # sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own scripts, for
-# release 1.0, the release 1.1 ECO on its layout and the release 2.0 grade
+# release 1.0, the release 1.1 ECO on its layout, the release 2.0 grade and the release 1.2 low-power build
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -117,10 +132,13 @@ ECO1_OWN_CHECKS = drop-counter-test eco1-check-floorplan eco1-check-netlist eco1
 FAST_OWN_CHECKS = fast-check-floorplan fast-check-netlist fast-reset-sim fast-final-equiv fast-equiv-release11 \
 	fast-latency fast-latency-bad fast-vt-mix fast-flow-gate fast-early fast-clock-gates fast-scan-sim \
 	fast-path-groups fast-clock-report fast-views fast-views-checks
+LP_OWN_CHECKS = lp-check-floorplan lp-check-netlist lp-reset-sim lp-final-equiv lp-latency lp-memory-clocks \
+	lp-memory-clocks-bad lp-vt-mix lp-flow-gate lp-early lp-clock-gates lp-scan-sim lp-path-groups lp-clock-report \
+	lp-views lp-views-checks
 SIGNOFF_CHECKS_DIR = build/checks/signoff
 
 # Every own check runs after a failed sign-off too. The target fails unless the command printed SIGNOFF PASS
-# on all three configurations and every own check passed, and it ends with one line for each.
+# on all four configurations and every own check passed, and it ends with one line for each.
 signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final views
 	rm -rf $(SIGNOFF_CHECKS_DIR)
@@ -132,17 +150,20 @@ signoff: build/synth/ivanhoe_tre.v
 	$(MAKE) fast-flow
 	$(MAKE) fast-views
 	signoff run $(FAST_SIGNOFF_CONFIG) > build/signoff_fast.log 2>&1; tail -n 30 build/signoff_fast.log
+	$(MAKE) lp-flow
+	$(MAKE) lp-views
+	signoff run $(LP_SIGNOFF_CONFIG) > build/signoff_lp.log 2>&1; tail -n 30 build/signoff_lp.log
 	$(MAKE) signoff-own
 
 signoff-own:
 	mkdir -p $(SIGNOFF_CHECKS_DIR)
-	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LP_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_CHECKS_DIR)/$$check.log 2>&1; \
 	    echo $$? > $(SIGNOFF_CHECKS_DIR)/$$check.status; \
 	done
 	@failed=0; \
 	echo "summary of make signoff"; \
-	for run in signoff:release-1.0 signoff_eco1:release-1.1 signoff_fast:release-2.0; do \
+	for run in signoff:release-1.0 signoff_eco1:release-1.1 signoff_fast:release-2.0 signoff_lp:release-1.2; do \
 	    log=build/$${run%%:*}.log; \
 	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log 2>/dev/null | tail -n 1); \
 	    case "$$verdict" in \
@@ -150,7 +171,7 @@ signoff-own:
 	        *) echo "  FAIL  signoff command, $${run#*:}: $${verdict:-no verdict in $$log}"; failed=1;; \
 	    esac; \
 	done; \
-	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(FAST_OWN_CHECKS) $(LP_OWN_CHECKS); do \
 	    if [ "$$(cat $(SIGNOFF_CHECKS_DIR)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        echo "  PASS  $$check"; \
 	    else \
