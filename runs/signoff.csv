@@ -47,3 +47,20 @@ ivanhoe_tre_fast,setup_slack_ns,0.031127
 ivanhoe_tre_fast,synth_cells,58818
 ivanhoe_tre_fast,timed_endpoints,64775
 ivanhoe_tre_fast,wire_length_um,335328
+ivanhoe_tre_lp,bench_burst_cycles,16384
+ivanhoe_tre_lp,bench_cycles,66095
+ivanhoe_tre_lp,bench_window_cycles,16384
+ivanhoe_tre_lp,cell_area_um2,11214.9
+ivanhoe_tre_lp,cell_power_mw,42.6085
+ivanhoe_tre_lp,core_area_um2,30051.5
+ivanhoe_tre_lp,die_area_um2,30820.8
+ivanhoe_tre_lp,excepted_endpoints,416
+ivanhoe_tre_lp,exceptions,8
+ivanhoe_tre_lp,hold_slack_ns,0.003275
+ivanhoe_tre_lp,max_delays_ns,0.709
+ivanhoe_tre_lp,period_ns,0.709
+ivanhoe_tre_lp,power_mw,75.2928
+ivanhoe_tre_lp,setup_slack_ns,0.049655
+ivanhoe_tre_lp,synth_cells,56601
+ivanhoe_tre_lp,timed_endpoints,64840
+ivanhoe_tre_lp,wire_length_um,336382
