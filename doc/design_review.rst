@@ -251,3 +251,54 @@ The findings below concern the release 2.0 speed grade, a new layout of release 
        4.069 ns (25/4 at 648 ps, 23/4 at 712 ps), and the phase repeat of four ``clk_cfg`` cycles is kept.
      - the grade's sign-off at 0.651 ns with every check run (signoff-10), and the 12 bench logs of releases
        1.0 and 1.1 at 0.709 ns, identical before and after the change (bench-1)
+
+Release 1.2 low-power build
+---------------------------
+
+The findings below concern release 1.2, a new layout of release 1.1's function at 709 ps with gated memory clocks
+and two power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R30
+     - The replica store's ``ce_in`` stays high through a stall. A gate on the free clock enabled by ``ce_in``
+       alone clocks the memory at the frozen edge, so tap a is lost and tap a + 1 is used twice, while an
+       assertion of "a pulse only with an access" still passes. A second gate behind the region gate instead
+       adds about 50 ps of insertion or skew, and turns the broadcast's +45.9 ps into about -4 ps.
+     - high
+     - One gate per memory. The replica store's gate is on the free clock and is enabled by its access and by
+       the region's run enable from the stall tree's regional register, in the ``stall`` path group. The
+       region gates take the new idle term into their own enable, so no gate stands behind another.
+     - the collision run on the RTL and both netlists in sign-off (1,103 stalls, bit exact),
+       ``make lp-memory-clocks`` (no replica pulse at any of the 1,103 frozen edges), and
+       ``make lp-memory-clocks-bad``, which fails on a copy whose replica gate ignores the freeze
+   * - R31
+     - The standard-cell goal needs 3.8 mW out of 47.8 mW, and the sources first named (tighter gating of the
+       drain chain and the last broadcast stage, the trunk) give at most about 0.7 mW.
+     - high
+     - A budget by clock gate from the baseline's report by instance (runs/lp-1.rst) found the correlator
+       region clocked while idle in 29% of the workload's cycles (23.4 mW under the region gates, so up to
+       about 6.8 mW) and the DFT and magnitude pipelines, 1,772 registers on the free clock (4.4 mW, idle in
+       about 30% of cycles), before any layout.
+     - ``cell_power_mw`` of the build's sign-off run, 42.6 mW (lp-2)
+   * - R32
+     - Clock gates moved to their sinks leave the buffer levels above them toggling in every cycle, and fewer
+       trunk buffers undo release 1.0's insertion correction.
+     - medium
+     - The new idle term goes into the region gates, which stand at the taps, and the new pipeline gates sit at
+       the top of their registers' trees. The trunk and H-tree are release 1.0's.
+     - ``make lp-clock-report`` (insertion and skew at SS and FF) and the clock-buffer power of lp-2
+   * - R33
+     - If the power run took a clock net's activity at the full clock rate, the gated memories would still be
+       charged 58.7 mW.
+     - low
+     - No change: the power run takes each clock pin's activity from the workload on the final netlist.
+     - lp-1, whose report by instance gives each capture bank 0.21 mW (2.2% of cycles) and the replica store
+       2.83 mW (71%)

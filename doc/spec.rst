@@ -847,3 +847,100 @@ With the grade's SRAM powers (1.634 mW per ``fakeram_256x64`` and 0.872 mW per `
 workload at 0.651 ns, power is 138.4 mW at TT, against 125.4 mW for release 1.1 at 709 ps, and the static IR
 drop is 0.91% on ``VDD`` and 1.60% on ``VSS`` (signoff-10). Both rest on the SRAMs' abstract views and are
 estimates.
+
+Release 1.2 low-power build
+---------------------------
+
+Release 1.2 is a new synthesis and layout of release 1.1's function at 709 ps, in release 1.0's outline and pin
+order, so that it replaces release 1.1 in the modem unchanged. It keeps every register, port protocol, cycle at
+the ports and the ``ID`` value (0x1A7E_0220) of release 1.1, and lowers the energy of a wake-up. On the workload
+at TT, total power is at most 85 mW and standard-cell power (total less the memories) at most 44 mW. Every other
+target, the constraints by mode and the flow's settings are release 1.1's. The sources are release 1.1's with
+one patch of the build's own, ``lp/lp_rtl.patch``, applied to a copy in ``build/lp/src``.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The memories' abstract model charges every clock edge as an access (3.78 mW of the 3.91 mW of each macro), and in
+release 1.1 every macro's clock runs in every cycle. In release 1.2 each SRAM wrapper contains one clock gate,
+enabled in exactly the cycles in which the memory is accessed (``ce``), with ``scan_en`` as its test enable. The
+replica store is inside the correlator region, and its ``ce`` stays high through a stall, so its gate is also
+enabled by the region's run enable, the stall tree's regional register of the replica copy. The gate stands on
+the free clock, so the memory's clock passes one gate, as before, and it stops in a frozen cycle as the region
+does. The gate enables are in the ``stall`` path group where they start at the regional register.
+
+.. list-table:: Access duty on the workload and power of each macro at TT
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - cycles with an access
+     - release 1.1, mW
+     - release 1.2, mW
+   * - capture bank (each of 10)
+     - 2.2%
+     - 3.91
+     - 0.21
+   * - replica store
+     - 71.2%
+     - 3.91
+     - 2.83
+   * - partial bank (each of 2)
+     - 70.3%
+     - 3.91
+     - 2.80
+   * - score banks
+     - 50.5% and 25.3%
+     - 3.91 and 3.91
+     - 2.04 and 1.09
+
+The saving rests on the abstract memory model. A compiled memory whose model separates access power from
+idle-clock power would show a smaller one, so these figures are estimates.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+Two groups of registers were clocked while their data stood still.
+
+- The correlator region (feed, replica store broadcast, lanes and drain) was clocked in every cycle, but a run is
+  in progress in 71% of the workload's cycles. The region gates now also need ``rst || run_start || run_busy``:
+  the reset, so that the region's registers take it, the cycle of a run start, which the feed and the replica
+  store sample, and the run itself until its last partial has been delivered. Between runs the region holds
+  data that no later cycle reads, since a run start reloads the schedule, the tap address and the pass
+  registers, and a segment start clears each accumulator.
+- The DFT's bin pipeline and the magnitude square ran on the free clock. Each has one gate, enabled while an
+  item is in flight (``bin_active`` or a stage's valid bit in the DFT, ``y_valid`` or a stage's valid bit in the
+  magnitude square). Their valid bits and counters stay on the free clock, and every consumer of their data
+  qualifies it by its valid bit.
+
+No register is added or removed, and no cycle at a port moves. Both new enables stay inside the gates' existing
+branches or at the top of their registers' trees, so no gate is added below another.
+
+Verification of the build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is release 1.1's and runs at 0.709 ns on the build's RTL and both netlists. The following checks of
+the project's own cover what it cannot see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it runs
+   * - ``make lp-latency``
+     - release 1.1's RTL and the build's RTL on the runs ``workload``, ``collisions``, ``refused``, ``capture``,
+       ``fullscale``, ``tracking``, ``w1000``, ``lanes`` and ``backpressure`` at 0.709 ns, with every result
+       beat and register access compared in value and cycle. All 9 pairs of traces must be identical.
+   * - ``make lp-memory-clocks``
+     - the ``workload`` and ``collisions`` runs with a checker bound into the top (``tests/lp/memory_clocks.sv``).
+       At every ``clk_core`` edge it requires each macro's clock to pulse exactly when its ``ce_in`` is high,
+       and the replica store's never at a frozen edge, which the checker derives from the collision signal
+       alone (collision sampled at edge e, edge e + 2 frozen). The collision run must contain frozen edges.
+   * - ``make lp-memory-clocks-bad``
+     - the same checker on a copy with every gate enable tied high (workload and collisions) and on a copy
+       whose replica gate ignores the freeze (collisions). It must fail on every run. The testbench passes the
+       first copy, since an enable held at 1 is invisible to every functional test.
+
+The checker runs on the RTL only, in ``func``. The test enable of the gates is covered by the scan shift
+simulation through every chain of the final netlist.
