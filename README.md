@@ -6,8 +6,9 @@ correlator lanes, an 8-point DFT per lane and a non-coherent score over the burs
 tracking loop and reports the sleep-clock drift. It is delivered as one hard macro, `ivanhoe_tre`, in ASAP7 at
 1.41 GHz (709 ps), with fifteen SRAMs. The RTL was frozen at synth-8 and changed once since, in synth-9, to close
 a gap in the port resets that the `reset_pulse` run found (`runs/reset-1.rst`). The outline is unchanged.
-Release 1.1 changes two registers by a functional ECO on the release 1.0 layout, and release 2.0 is a speed
-grade of release 1.1's function at 1.536 GHz in the same footprint (both below).
+Release 1.1 changes two registers by a functional ECO on the release 1.0 layout, release 2.0 is a speed grade
+of release 1.1's function at 1.536 GHz in the same footprint, and release 1.2 is a low-power build of release
+1.1's function at 709 ps in that footprint (all below).
 
 ![routed layout](doc/layout.png)
 
@@ -121,6 +122,50 @@ in signoff-10, whose layout is fast-3's byte for byte.
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | signoff-10 |
 | coverage | 90% of lines and branches | 97.8% and 97.9% | signoff-10 |
 
+
+## Release 1.2: the low-power build
+
+Release 1.2 is a new layout of release 1.1's function at 709 ps in release 1.0's outline and pin order, so that
+it replaces release 1.1 in the modem unchanged, with lower energy per wake-up. Its sources are release 1.1's with
+one patch of the build's own (`lp/lp_rtl.patch`): a clock gate in every SRAM wrapper, enabled in exactly the
+cycles that access the memory (the replica store's also stopped in a frozen cycle), the correlator region's
+clock gates also stopped while no run is in progress, and one gate each on the DFT and magnitude pipelines while
+they hold no item. No register is added or removed, and the ports keep release 1.1's cycles. The build uses
+release 1.0's constraints and settings (`flow/config_lp.mk`) and its own sign-off configuration,
+`signoff/ivanhoe_tre_lp.toml`, which includes the build's locked limits and holds ports, pins, pin order and
+outline to release 1.0's final DEF (`doc/spec.rst`, section Release 1.2 low-power build, and `runs/lp-1.rst`,
+`runs/lp-2.rst`, `runs/signoff-11.rst`).
+
+![routed layout of release 1.2](doc/layout_lp.png)
+
+**Status: signed off on the development build.** signoff-11 gives SIGNOFF PASS on `signoff/ivanhoe_tre_lp.toml`
+with nothing in `signoff/pending`. Figures come from that run on the build of commit e9d7329's sources.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-11 |
+| total power of the workload at TT | at most 85 mW | 75.3 mW (estimate; release 1.1: 125.4 mW) | signoff-11 |
+| standard-cell power (total less memories) | at most 44 mW | 42.6 mW (release 1.1: 47.8 mW) | signoff-11 |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +49.7 ps (SS), hold +3.3 ps (FF) | signoff-11 |
+| `window_cycles`, `burst_cycles` | at most 16,384 | 16,384 and 16,384 | bench `workload`, signoff-11 |
+| collisions (additional requirement 2) | bit exact, growth equal to the stall count | 1,103 stalls, bit exact, growth equal, on the RTL and both netlists | signoff-11 |
+| memory clocks against their accesses | a pulse exactly with each access, none at a frozen edge | 0 mismatches on 15 memories in `workload` and `collisions`, no replica pulse at 1,103 frozen edges; both faulty copies fail | `make lp-memory-clocks`, `make lp-memory-clocks-bad` |
+| cycles at every port | release 1.1's | 9 runs, traces identical to release 1.1's | `make lp-latency` |
+| `stall` and `broadcast` groups, SS and FF | reported apart, no exception | SS setup +190.3 / +63.9 ps, FF hold +8.8 / +8.8 ps | lp-2, `make lp-path-groups` |
+| clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 331.8 / 27.6 ps and 229.2 / 18.8 ps | lp-2, `make lp-clock-report` |
+| SLVT share | at most 32% | 12.1% of standard cells | lp-2, `make lp-vt-mix` |
+| utilization at the floorplan | stated, at most 70% | 63.03%, stated 63.1% | lp-2, `make lp-check-floorplan` |
+| outline, ports, pins, pin order | release 1.0's | equal (frozen check) | signoff-11 |
+| LEF and pin order | equal to release 1.0's | equal byte for byte | `make lp-views` |
+| final netlist against the build's RTL | proved equal | equal, two jobs joined at the folded netlist | `make lp-final-equiv` |
+| scan shift through every chain | every chain | 16 of 16 | `make lp-scan-sim` |
+| static IR drop | 3% per rail | VDD 0.70%, VSS 1.30% (estimates) | signoff-11 |
+| mutants, coverage | 85% and 70%; 90% | 30 of 30 and 16 of 20; 97.8% and 97.9% | signoff-11 |
+
+The memory saving rests on the abstract SRAM model, which charges every clock edge as an access, so a compiled
+memory would show a smaller one. Two control mutants survive beyond the two of release 1.1 (see
+`doc/spec.rst`, section Release 1.2 low-power build).
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with its arithmetic, pipeline, floorplan and clocking.
@@ -140,13 +185,14 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL; then for release 2.0 the grade's sources and synthesis, sign-off's lock, design and bench checks on the grade, the latency check against release 1.1 at 0.651 and 0.709 ns, the grade's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for release 1.0, then for the release 1.1 ECO and for the release 2.0 grade |
+| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL; then for release 2.0 the grade's sources and synthesis, sign-off's lock, design and bench checks on the grade, the latency check against release 1.1 at 0.651 and 0.709 ns, the grade's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL; then for release 1.2 the build's sources and synthesis, sign-off's lock, design and bench checks on it, the latency check against release 1.1, the memory-clock checker with its faulty copies, the build's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for release 1.0, then for the release 1.1 ECO, the release 2.0 grade and the release 1.2 low-power build |
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
 | `make eco` | a timing ECO round on the routed database, as a variant of its own |
 | `make eco1-synth eco1-layout eco1-views` | release 1.1: the patched sources and their synthesis under `build/eco1/`, the ECO on the release 1.0 routed database as the variant `eco1`, and its views in `build/eco1/views/` |
 | `make fast-synth fast-flow fast-views` | release 2.0: the grade's patched sources and their synthesis under `build/fast/`, its layout as the variant `fast`, and its views in `build/fast/views/` |
+| `make lp-synth lp-flow lp-views` | release 1.2: the build's patched sources and their synthesis under `build/lp/`, its layout as the variant `lp`, and its views in `build/lp/views/` |
 | `make fast-trial` | the trial: release 1.1's netlist laid out at 651 ps with release 1.0's scripts, as the variant `fast-trial` |
 | `make views` | GDS, LEF, SS and FF timing models, netlist, SPEF, SS and FF constraints and pin order in `build/views/` |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
