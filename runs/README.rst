@@ -515,3 +515,36 @@ includes them too.
      - 58,818
      - release bars of the grade's configuration on signoff-10's build: SIGNOFF PASS, 31 checks, nothing open
        (release-4.rst)
+   * - lp-1
+     - route
+     - 35.5
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - not kept
+     - 56,637
+     - release 1.2 trial with gated memory clocks alone: each macro at its access duty, 81.1 mW in all, 48.5 mW
+       of standard cells against 44 (lp-1.rst)
+   * - lp-2
+     - route
+     - 49.7
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 19,815
+     - 56,616
+     - region gates also stopped between runs, DFT and magnitude pipelines gated: 75.3 mW in all, 42.6 mW of
+       standard cells (lp-2.rst)
+   * - signoff-11
+     - sign-off
+     - 49.7
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 19,815
+     - 56,601
+     - release 1.2's configuration on lp-2's build, with the record option: SIGNOFF PASS, 30 checks, nothing
+       open (signoff-11.rst)
