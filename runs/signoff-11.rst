@@ -45,7 +45,7 @@ to ``runs/signoff.csv`` (commit bffb49c) and gave::
      - 0 changes each
 
 Power and IR drop rest on the SRAMs' abstract views and are estimates. IR drop is lower than release 1.1's
-(0.88% and 1.67%), because the gated memories draw less of the cells' share near them and the total is 40% lower.
+(0.88% and 1.67%), with 40% less power in all.
 
 Mutants
 -------
@@ -60,7 +60,9 @@ the testbench notes give their reasons. Two are new, and both come from the regi
   not decide it within its time, so it stays a survivor.
 - 100 drops ``run_start`` as the first condition of the same registers' update, for ``main_next_made`` alone. The
   mutant acts only where a run starts in slot cycle 2. Between runs the region now stops at the slot cycle where
-  the last run ended, which is never 2, and a run start restarts the count, so no run can reach it. In release
+  the last run ended, and a run start restarts the count. A probe of the slot count at every run start of the
+  ``tracking``, ``workload``, ``collisions`` and ``lanes`` runs found 0 after reset and 44 after a run, never 2,
+  and the end of a run lies at a fixed point of the schedule. In release
   1.1 the slot count kept running between runs.
 
 No test was added for them, since neither changes an output in any reachable state. The control share of 80% is
