@@ -407,3 +407,22 @@ static IR drop is as follows.
 
 The worst ``VDD`` point lies at the replica store's SRAM (126.87, 71.81 um) and the worst ``VSS`` point at a
 clock buffer near the south-west corner (40.23, 15.66 um).
+
+Release 1.2 low-power build
+---------------------------
+
+Release 1.2 is a new layout of release 1.1's function at 709 ps with gated memory clocks and lower power. It
+keeps release 1.0's outline, pins and pin order, so it replaces release 1.1 in the same place.
+
+``make lp-views`` builds the build's views from its final layout into ``build/lp/views/``, with the file names of
+section Views. The target fails unless the abstract equals release 1.0's byte for byte and the pin order equals
+``doc/ivanhoe_tre.pins``, and ``make lp-views-checks`` runs release 1.0's view checks on them. The hand-off
+constraints are release 1.0's. The timing models, GDS, netlist and SPEF replace release 1.1's.
+
+Its ``clk_core`` insertion reaches at most 331.8 ps with 27.6 ps of skew at SS, and 229.2 ps with 18.8 ps of skew
+at FF (``make lp-clock-report``), so the modem's clock balancing takes the latency from the build's own timing
+models. On the sign-off workload it draws 75.3 mW at the typical corner, of which 32.7 mW in the memories
+(release 1.1: 125.4 mW), and its static IR drop below the feed points of section Power is 0.70% (4.9 mV) on
+``VDD`` and 1.30% (9.1 mV) on ``VSS`` (signoff-11, estimates). Both figures rest on the SRAMs' abstract model,
+which charges every clock edge as an access, so with compiled memories the saving of the gated memory clocks
+would be smaller.

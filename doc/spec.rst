@@ -944,3 +944,49 @@ the project's own cover what it cannot see:
 
 The checker runs on the RTL only, in ``func``. The test enable of the gates is covered by the scan shift
 simulation through every chain of the final netlist.
+
+Two control mutants survive on the build beyond the two of release 1.1, both because the region now stops
+between runs: a pass-register gate enable held at 1, which only clocks registers whose every update is already
+enabled, and a run start dropped from one register's update, which acts only where a run starts in slot cycle 2,
+a slot count that the stopped region never holds at a run start (signoff-11).
+
+Results
+~~~~~~~
+
+.. list-table:: Power of the workload at TT (estimates, on the SRAMs' abstract views)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - release 1.1, mW
+     - release 1.2, mW
+     - goal
+   * - memories, Liberty and stated
+     - 77.67
+     - 32.68
+     -
+   * - clock network
+     - 11.75
+     - 10.35
+     -
+   * - sequential cells
+     - 25.27
+     - 21.14
+     -
+   * - combinational cells
+     - 10.75
+     - 11.12
+     -
+   * - standard cells
+     - 47.76
+     - 42.61
+     - at most 44
+   * - total
+     - 125.43
+     - 75.29
+     - at most 85
+
+The build is signed off at 709 ps with setup at +49.7 ps (SS) and hold at +3.3 ps (FF), ``clk_core`` insertion
+of 331.8 ps and skew of 27.6 ps at SS, 12.1% SLVT, 63.03% utilization at the floorplan and a static IR drop of
+0.70% on ``VDD`` and 1.30% on ``VSS`` (signoff-11, lp-2). Its synthesized netlist has 56,616 cells with 15,635
+registers, as release 1.1's, and 242 clock gates in the final layout against 219 in release 1.1.
