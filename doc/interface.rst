@@ -540,3 +540,11 @@ register-port answer comes at the same ``clk_core`` cycle as in release 1.1. The
      - 0
    * - register-port answer (``cfg_ack``, ``cfg_err``, ``cfg_rdata``)
      - 0
+
+Release 1.2 low-power build
+---------------------------
+
+Release 1.2 runs at 709 ps like release 1.1, and everything in this document holds for it as for release 1.1.
+For the same requests and inputs, every record, result beat and register-port answer comes at the same
+``clk_core`` cycle as in release 1.1, so every offset of the table above is 0 for it as well. The gated memory
+clocks and the correlator region's clock, which stops between runs, are not visible at the ports.
