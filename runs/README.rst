@@ -548,3 +548,26 @@ includes them too.
      - 56,601
      - release 1.2's configuration on lp-2's build, with the record option: SIGNOFF PASS, 30 checks, nothing
        open (signoff-11.rst)
+   * - release-5
+     - sign-off
+     - 49.7
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 19,815
+     - 56,601
+     - release bars of release 1.2's configuration on its development build, equal to signoff-12's: SIGNOFF
+       PASS, 31 checks, nothing open (release-5.rst)
+   * - signoff-12
+     - sign-off
+     - 49.7
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 19,815
+     - 56,601
+     - ``make signoff`` from a clean checkout of e9d7329: SIGNOFF PASS on releases 1.0 (30 checks), 1.1 (31), 2.0
+       (31) and 1.2 (31), final DEFs equal to signoff-10's and signoff-11's, all 59 own scripts pass
+       (signoff-12.rst)

@@ -12,13 +12,14 @@ of release 1.1's function at 1.536 GHz in the same footprint, and release 1.2 is
 
 ![routed layout](doc/layout.png)
 
-**Status: releases 1.0, 1.1 and 2.0 signed off.** Release 1.0 is built from commit 8cfea14 and signed off by
-signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
+**Status: releases 1.0, 1.1, 2.0 and 1.2 signed off.** Release 1.0 is built from commit 8cfea14 and signed off
+by signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
 Release 1.1 is built from commit c5f71b9 and signed off by signoff-7 (`runs/signoff-7.rst`,
 `runs/release-2.rst`). Release 2.0 is built from commit b530fcd and signed off by signoff-10, and its release
-run gives SIGNOFF PASS with nothing open (`runs/release-4.rst`). `make signoff` from a clean checkout of that
-commit rebuilds and signs off all three (`runs/signoff-10.rst`), with the final layouts of releases 1.0 and 1.1
-byte for byte those of signoff-7 and every own script passing. The
+run gives SIGNOFF PASS with nothing open (`runs/release-4.rst`). Release 1.2 is built from commit e9d7329 and
+signed off by signoff-12, and its release run gives SIGNOFF PASS with nothing open (`runs/release-5.rst`).
+`make signoff` from a clean checkout of e9d7329 rebuilds and signs off all four (`runs/signoff-12.rst`), with
+the final layouts of releases 1.0, 1.1 and 2.0 byte for byte those of signoff-10 and every own script passing. The
 table below gives release 1.0.
 
 | target | limit | measured | run |
@@ -138,8 +139,9 @@ outline to release 1.0's final DEF (`doc/spec.rst`, section Release 1.2 low-powe
 
 ![routed layout of release 1.2](doc/layout_lp.png)
 
-**Status: signed off on the development build.** signoff-11 gives SIGNOFF PASS on `signoff/ivanhoe_tre_lp.toml`
-with nothing in `signoff/pending`. Figures come from that run on the build of commit e9d7329's sources.
+**Status: signed off.** signoff-12 (`make signoff` from a clean checkout of e9d7329) gives SIGNOFF PASS on
+`signoff/ivanhoe_tre_lp.toml` with nothing in `signoff/pending`, on a layout byte for byte that of signoff-11,
+and release-5 passes the release bars. Figures come from signoff-11 and lp-2 on that layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
