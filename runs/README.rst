@@ -569,5 +569,5 @@ includes them too.
      - 19,815
      - 56,601
      - ``make signoff`` from a clean checkout of e9d7329: SIGNOFF PASS on releases 1.0 (30 checks), 1.1 (31), 2.0
-       (31) and 1.2 (31), final DEFs equal to signoff-10's and signoff-11's, all 59 own scripts pass
+       (31) and 1.2 (31), final DEFs equal to signoff-10's and signoff-11's, all 57 own scripts pass
        (signoff-12.rst)

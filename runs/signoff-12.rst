@@ -26,7 +26,7 @@ another clean clone, on the other seven cores.
    SIGNOFF PASS ivanhoe_tre_fast: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS ivanhoe_tre_lp: 31 passed; not applicable: antenna, levels, faults
 
-All 59 own checks passed: 12 of release 1.0, 13 of release 1.1, 18 of the grade and 16 of release 1.2.
+All 57 own checks passed: 12 of release 1.0, 13 of release 1.1, 16 of the grade and 16 of release 1.2.
 ``signoff/pending`` is empty.
 
 Final layouts
