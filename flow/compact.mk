@@ -23,17 +23,23 @@ compact-floorplan: lp-synth
 compact-place compact-cts compact-route compact-final: compact-%:
 	$(MAKE) $* $(COMPACT_FLOW)
 
+# release 1.2's constraints with the timing of the spare clock gates, for the views and the own timing checks
+COMPACT_SDC := $(COMPACT_DIR)/ivanhoe_tre.sdc
+$(COMPACT_SDC): $(LP_SDC) constraints/ivanhoe_tre_spares.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 # hand-off views: a new abstract and outline, with release 1.0's pin order
 COMPACT_VIEWS = $(COMPACT_DIR)/views
 COMPACT_FINAL_DEF = $(COMPACT_RESULTS)/6_final.def
 COMPACT_FINAL_SPEF = $(COMPACT_RESULTS)/6_final.spef
 COMPACT_PINS := doc/ivanhoe_tre_compact.pins
-COMPACT_VIEWS_FLOW = FLOW_VARIANT=$(COMPACT_VARIANT) VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_SDC=$(LP_SDC) \
+COMPACT_VIEWS_FLOW = FLOW_VARIANT=$(COMPACT_VARIANT) VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_SDC=$(COMPACT_SDC) \
 	VIEWS_PINS=$(COMPACT_PINS)
 
 .PHONY: compact-views compact-views-checks
 # the pin positions are new, and the edge and order of every pin are release 1.0's
-compact-views:
+compact-views: $(COMPACT_SDC)
 	$(MAKE) views $(COMPACT_VIEWS_FLOW)
 	cmp $(COMPACT_PINS) $(COMPACT_VIEWS)/ivanhoe_tre.pins
 	awk '!/^#/ { print $$1, $$2 }' doc/ivanhoe_tre.pins > $(COMPACT_VIEWS)/order_release_1.0.txt
@@ -41,7 +47,7 @@ compact-views:
 	diff $(COMPACT_VIEWS)/order_release_1.0.txt $(COMPACT_VIEWS)/order.txt
 	echo "pin order: $$(wc -l < $(COMPACT_VIEWS)/order.txt) pins, edges and order equal to release 1.0's"
 
-compact-views-checks:
+compact-views-checks: $(COMPACT_SDC)
 	$(MAKE) views-checks $(COMPACT_VIEWS_FLOW)
 
 # the own checks of release 1.2, repeated on the derivative's layout
@@ -106,12 +112,12 @@ compact-clock-gates:
 compact-scan-sim:
 	$(MAKE) scan-sim SCAN_DEF=$(COMPACT_FINAL_DEF) SCAN_DIR=$(COMPACT_DIR)/scan
 
-compact-path-groups:
-	$(MAKE) path-groups FLOW_VARIANT=$(COMPACT_VARIANT) PATH_GROUPS_SDC=$(abspath $(LP_SDC))
+compact-path-groups: $(COMPACT_SDC)
+	$(MAKE) path-groups FLOW_VARIANT=$(COMPACT_VARIANT) PATH_GROUPS_SDC=$(abspath $(COMPACT_SDC))
 
-compact-clock-report:
+compact-clock-report: $(COMPACT_SDC)
 	$(MAKE) clock-report FLOW_VARIANT=$(COMPACT_VARIANT) CLOCK_DEF=$(COMPACT_FINAL_DEF) \
-	    CLOCK_SPEF=$(COMPACT_FINAL_SPEF) CLOCK_SDC=$(abspath $(LP_SDC))
+	    CLOCK_SPEF=$(COMPACT_FINAL_SPEF) CLOCK_SDC=$(abspath $(COMPACT_SDC))
 
 COMPACT_SIGNOFF_CONFIG := signoff/ivanhoe_tre_compact.toml
 compact-early:
@@ -129,8 +135,8 @@ compact-region-areas:
 
 # failing and near endpoints at SS by cause and path group, on the final layout with its parasitics
 .PHONY: compact-causes
-compact-causes:
-	$(call path_causes,$(COMPACT_FINAL_DEF),$(COMPACT_FINAL_SPEF),$(COMPACT_DIR)/causes/final.txt,$(CAUSES_SLACK),$(LP_SDC))
+compact-causes: $(COMPACT_SDC)
+	$(call path_causes,$(COMPACT_FINAL_DEF),$(COMPACT_FINAL_SPEF),$(COMPACT_DIR)/causes/final.txt,$(CAUSES_SLACK),$(COMPACT_SDC))
 
 # the README's picture of the derivative's layout, and a picture of its placement by region
 .PHONY: compact-layout-picture compact-unit-map

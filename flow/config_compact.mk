@@ -26,6 +26,8 @@ export SPARE_EAST_PITCH_UM = 10
 # the spare flops are released for the scan stitch and held again after it
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/compact_post_global_place.tcl
+# inputs that the timing-driven placer left without their port buffer get it back after detailed placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/compact_post_detail_place.tcl
 
 # clock tree
 # the spare flops and gates are released for the H-tree and held again before repair

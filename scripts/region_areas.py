@@ -3,7 +3,7 @@
 
 usage: region_areas.py PLACED_DEF DENSITY [DENSITY ...]
 
-Registers and named cells carry their unit in their name. A cell that synthesis left unnamed joins the unit of
+Registers and named cells carry their unit in their name, and spare cells are counted apart. A cell that synthesis left unnamed joins the unit of
 the nearest named cell through the netlist, in a breadth-first search from every named cell at once that skips
 nets of more than 64 pins (clocks, resets, enables).
 """
@@ -26,6 +26,7 @@ REGIONS = [
     ("combiner", ("u_combiner.",)),
     ("tracking strip", ("u_tracker", "u_reg_file", "u_sequencer", "u_result_link", "u_cfg_port", "u_core_",
                         "u_cfg_")),
+    ("spare cells", ("spare_",)),
 ]
 
 
@@ -83,7 +84,9 @@ def owners(components, nets):
         region = region_of(name)
         if region and not master.startswith("fakeram"):
             owner[name] = region
-            queue.append(name)
+            # spare cells share only tie and chain nets, so they lend their region to no neighbour
+            if region != "spare cells":
+                queue.append(name)
     while queue:
         name = queue.popleft()
         for other in neighbours[name]:

@@ -23,6 +23,7 @@ COLOURS = {
     "capture unit and bank muxes": (60, 170, 250),
     "combiner": (60, 200, 90),
     "tracking strip": (40, 90, 200),
+    "spare cells": (255, 255, 255),
     "other": (150, 150, 150),
 }
 

@@ -1,10 +1,13 @@
 include = ["signoff/ivanhoe_tre_compact.limits.toml", "signoff/ivanhoe_tre_compact.power.toml",
-           "signoff/ivanhoe_tre.modes.toml", "signoff/ivanhoe_tre.common.toml"]
+           "signoff/ivanhoe_tre_compact.modes.toml", "signoff/ivanhoe_tre.common.toml"]
 design = "designs/ivanhoe_tre_compact.json"
 patience = 3
 
+# The spare cells have no counterpart in synthesis, and the register-by-register proof pairs every register of the
+# final netlist, so the netlist it starts from is release 1.2's synthesized netlist as the floorplan leaves it, with
+# the spare cells in and before the scan swap.
 [files]
-synth = "build/lp/synth/ivanhoe_tre.v"
+synth = "build/flow/results/asap7/ivanhoe_tre/compact/2_1_spares.v"
 def = "build/flow/results/asap7/ivanhoe_tre/compact/6_final.def"
 gds = "build/flow/results/asap7/ivanhoe_tre/compact/6_final.gds"
 
