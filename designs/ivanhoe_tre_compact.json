@@ -73,7 +73,7 @@
   "model": "model/ivanhoe_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config_compact.mk", "sdc": ["constraints/ivanhoe_tre.sdc", "constraints/ivanhoe_tre_spares.sdc"]},
+  "flow": {"config": "flow/config_compact.mk", "sdc": ["constraints/ivanhoe_tre.sdc"]},
   "goal": {"figure": "bench_window_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

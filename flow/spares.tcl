@@ -58,6 +58,11 @@ for { set cluster 0 } { $cluster < $count } { incr cluster } {
   }
 }
 
-# the gate stands beside cluster 0, whose tie holds it closed
-[$gate findITerm ENA] connect [$block findNet spare_00_low]
+# The gate's functional enable is tied high, so the spare flops are clocked endpoints whose D is constant in func.
+# With the enable tied low the timer stops the clock at the gate in both modes, and the scan inputs behind the
+# spare flops are then timed in neither.
+set high [odb::dbNet_create $block spare_clock_high]
+set clock_tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] spare_clock_tie]
+[$clock_tie findITerm H] connect $high
+[$gate findITerm ENA] connect $high
 puts "spares: $count clusters of [expr { [llength $cluster_cells] / 2 + 1 }] cells, one clock gate"

@@ -112,21 +112,25 @@ proc spares::release_clocks { } {
 }
 
 proc spares::restore_clocks { } {
-  # each copy of the gate on the tie of the cluster nearest to it, rather than on the one tie of cluster 0
-  set ties [instances TIELO*]
+  # each copy of the gate gets a tie of its own beside it, rather than a wire to the first gate's tie
+  set block [ord::get_db_block]
+  set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
+  set high [$block findNet spare_clock_high]
   foreach gate [instances ICG*] {
-    lassign [$gate getLocation] x y
-    set nearest [lindex [lsort -real -index 1 [lmap tie $ties {
-      lassign [$tie getLocation] tie_x tie_y
-      list $tie [expr { hypot($tie_x - $x, $tie_y - $y) }]
-    }]] 0 0]
-    set low [[$nearest findITerm L] getNet]
     set enable [$gate findITerm ENA]
-    if { [$enable getNet] != $low } {
-      unset_dont_touch [nets_of [list $low]]
-      $enable disconnect
-      $enable connect $low
+    if { [$gate getName] == "spare_clock_gate" || [$enable getNet] != $high } {
+      continue
     }
+    set suffix [string range [$gate getName] [string length spare_clock_gate] end]
+    set net [odb::dbNet_create $block spare_clock_high$suffix]
+    set tie [odb::dbInst_create $block $tie_master spare_clock_tie$suffix]
+    [$tie findITerm H] connect $net
+    unset_dont_touch [nets_of [list $high]]
+    $enable disconnect
+    $enable connect $net
+    lassign [$gate getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
   }
 
   # a spare gate that drives its flops without a tree between gets a leaf buffer, as every other bare leaf does

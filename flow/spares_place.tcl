@@ -386,7 +386,7 @@ if { [llength $sites] != $count } {
     added and $dropped dropped), but SPARE_CLUSTERS is $count"
 }
 
-# cluster 0, whose tie holds the clock gate, takes the site nearest the middle of all, the rest go south to north
+# cluster 0, beside the clock gate, takes the site nearest the middle of all, the rest go south to north
 set middle_x [expr { [tcl::mathop::+ {*}[lmap site $sites { lindex $site 2 }]] / double($count) }]
 set middle_y [expr { [tcl::mathop::+ {*}[lmap site $sites { lindex $site 3 }]] / double($count) }]
 set central [lindex [lsort -real -index 4 [lmap site $sites {
@@ -405,13 +405,13 @@ foreach site $ordered {
   incr cluster
 }
 
-set gate_width [[[$block findInst spare_clock_gate] getMaster] getWidth]
+set gate_width [spares::row_width { spare_clock_gate spare_clock_tie }]
 lassign [lindex $ordered 0] x y centre_x centre_y
 set spot [spares::find_spot $centre_x $centre_y [list $gate_width] [expr { 10 * $units }]]
 if { $spot == "" } {
   error "spares: no room for the clock gate within 10 um of cluster 0"
 }
-spares::place_row spare_clock_gate {*}$spot
+spares::place_row { spare_clock_gate spare_clock_tie } {*}$spot
 
 set farthest {0 0}
 foreach x $spares::sample_x y $spares::sample_y {

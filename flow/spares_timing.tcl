@@ -1,6 +1,6 @@
-# The spare clock gates hold their functional enable low through a tie cell, and the timer then stops the clock
-# at the gate, so the spare flops and the scan inputs after them would go untimed. The enable is taken as
-# unknown, as it is for every other gate, so that the spare flops are timed as clocked endpoints.
+# The timer passes no rising edge through a clock gate whose enable is held at 1, which the spare gates' tied
+# enable is, so the flow would leave the spare flops and the scan inputs after them untimed and unrepaired. The
+# enable is taken as unknown here, as for every other gate. The sign-off command times such gates itself.
 set spare_enables [get_pins -quiet spare_clock_gate*/ENA]
 if { [llength $spare_enables] > 0 } {
   set_logic_dc $spare_enables

@@ -153,6 +153,7 @@ if { [dict exists $settings SPARE_CLUSTERS] } {
 
   set clusters {}
   set gates {}
+  set gate_ties {}
   set strays {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -163,6 +164,8 @@ if { [dict exists $settings SPARE_CLUSTERS] } {
       dict set clusters $index $part $inst
     } elseif { [string match ICG* [[$inst getMaster] getName]] } {
       lappend gates $inst
+    } elseif { [string match spare_clock_tie* $name] && [string match TIEHI* [[$inst getMaster] getName]] } {
+      lappend gate_ties $inst
     } else {
       lappend strays $name
     }
@@ -250,17 +253,13 @@ if { [dict exists $settings SPARE_CLUSTERS] } {
   set bad_gates {}
   foreach gate $gates {
     set enable [direct_driver [[$gate findITerm ENA] getNet]]
-    set tied [expr { $enable != "" && [string match *dbITerm $enable] }]
-    if { $tied } {
-      set tie [$enable getInst]
-      set tied [expr { [string match spare_* [$tie getName]] && [string match TIELO* [[$tie getMaster] getName]] }]
-    }
+    set tied [expr { $enable != "" && [string match *dbITerm $enable] && [$enable getInst] in $gate_ties }]
     if { !$tied || ![driven_by_port [[$gate findITerm SE] getNet] scan_en] || [clock_port $gate] != "clk_core" } {
       lappend bad_gates [$gate getName]
     }
   }
   result [expr { [llength $gates] > 0 && [llength $bad_gates] == 0 }] \
-    "[llength $gates] spare clock gates with ENA tied low, SE on scan_en and the clock from clk_core\
+    "[llength $gates] spare clock gates with ENA tied high, SE on scan_en and the clock from clk_core\
       [first_few $bad_gates]"
 
   # fixed on rows and sites, clear of taps, macros and halos
@@ -285,9 +284,10 @@ if { [dict exists $settings SPARE_CLUSTERS] } {
   set unfixed {}
   set off_rows {}
   set blocked {}
-  foreach inst [concat {*}[lmap parts [dict values $clusters] { dict values $parts }] $gates] {
+  set movable [concat $gates [lsearch -all -inline -not -exact $gate_ties [$block findInst spare_clock_tie]]]
+  foreach inst [concat {*}[lmap parts [dict values $clusters] { dict values $parts }] $gates $gate_ties] {
     set status [$inst getPlacementStatus]
-    if { $inst in $gates && $stage ni { floorplan place } ? ![$inst isPlaced] : $status != "FIRM" } {
+    if { $inst in $movable && $stage ni { floorplan place } ? ![$inst isPlaced] : $status != "FIRM" } {
       lappend unfixed "[$inst getName] ($status)"
     }
     set box [$inst getBBox]

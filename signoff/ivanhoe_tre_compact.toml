@@ -1,5 +1,5 @@
 include = ["signoff/ivanhoe_tre_compact.limits.toml", "signoff/ivanhoe_tre_compact.power.toml",
-           "signoff/ivanhoe_tre_compact.modes.toml", "signoff/ivanhoe_tre.common.toml"]
+           "signoff/ivanhoe_tre.modes.toml", "signoff/ivanhoe_tre.common.toml"]
 design = "designs/ivanhoe_tre_compact.json"
 patience = 3
 
