@@ -15,6 +15,23 @@ ivanhoe_tre,setup_slack_ns,0.036755
 ivanhoe_tre,synth_cells,56571
 ivanhoe_tre,timed_endpoints,64734
 ivanhoe_tre,wire_length_um,326869
+ivanhoe_tre_compact,bench_burst_cycles,16384
+ivanhoe_tre_compact,bench_cycles,66095
+ivanhoe_tre_compact,bench_window_cycles,16384
+ivanhoe_tre_compact,cell_area_um2,11347.7
+ivanhoe_tre_compact,cell_power_mw,43.2275
+ivanhoe_tre_compact,core_area_um2,25464.1
+ivanhoe_tre_compact,die_area_um2,26172.8
+ivanhoe_tre_compact,excepted_endpoints,416
+ivanhoe_tre_compact,exceptions,8
+ivanhoe_tre_compact,hold_slack_ns,0.007089
+ivanhoe_tre_compact,max_delays_ns,0.709
+ivanhoe_tre_compact,period_ns,0.709
+ivanhoe_tre_compact,power_mw,75.9588
+ivanhoe_tre_compact,setup_slack_ns,0.057268
+ivanhoe_tre_compact,synth_cells,57413
+ivanhoe_tre_compact,timed_endpoints,65104
+ivanhoe_tre_compact,wire_length_um,339477
 ivanhoe_tre_eco1,bench_burst_cycles,16384
 ivanhoe_tre_eco1,bench_cycles,66095
 ivanhoe_tre_eco1,bench_window_cycles,16384
