@@ -302,3 +302,74 @@ and two power goals.
      - No change: the power run takes each clock pin's activity from the workload on the final netlist.
      - lp-1, whose report by instance gives each capture bank 0.21 mW (2.2% of cycles) and the replica store
        2.83 mW (71%)
+
+Release 3.0 compact derivative
+------------------------------
+
+The findings below concern release 3.0, a new layout of release 1.2's netlist in 85% of release 1.0's area,
+with spare cells for metal-only ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R34
+     - Forty clusters with two spare flops each add about 80 flops with inputs tied and outputs open. As plain
+       flops they break "no plain flops" in the floorplan check. As scan flops with SE tied, ``scan_en`` no longer
+       reaches every scan enable. Placed after stitching, they are on no chain. A spare flop on a chain behind a
+       gate whose test enable is tied never shifts, so that chain fails the scan shift simulation.
+     - high
+     - The spare flops are made as plain flops with D tied before the scan swap, which makes them scan flops on
+       ``scan_en``, and are stitched by location. Their clock comes from one spare gate per tap with its test
+       enable on ``scan_en``. Its functional enable is tied high, not low as planned: with a tied-low enable the
+       timer stops the clock at the gate in both modes, and the first sign-off run with spares found 116 scan
+       inputs behind spare flops unconstrained. Every ``spare_*`` instance is kept from buffer removal and
+       repair, and the documents count the spares apart.
+     - the floorplan and spare checks (``make compact-check-floorplan``, seen failing on release 1.2's
+       placement), the scan shift simulation through every chain, sign-off's ``constrained``, ``equiv`` and
+       ``rtl`` checks (compact-2)
+   * - R35
+     - The memory-clock checker binds to RTL paths and to the combinational ``collision`` net, neither of which
+       exists in the flat netlists, and counts a pulse only at the exact ``clk_core`` time, which cell delays
+       break.
+     - medium
+     - A netlist version binds to the macros' escaped instance names, takes the frozen edge from the stall
+       decision register, loaded from the collision one edge earlier, and accepts a pulse between the rising and
+       falling ``clk_core`` edges. It is seen to fail on a copy with one gate enable tied high and on a bad input
+       for each failure branch.
+     - ``make lp-memory-clocks-netlist`` and ``make compact-memory-clocks-netlist`` (the workload and collision
+       runs on the final netlists of releases 1.2 and 3.0), ``make lp-memory-clocks-netlist-bad``
+   * - R36
+     - With release 1.0's arrangement in the smaller core, the corridor between the replica and the partial banks
+       falls from 34 to 17 um and the region east of the replica to about 3,600 um2, while the lanes need about
+       6,000 um2. Half of the lanes would wrap onto the replica's side without pins, and the four-cycle broadcast
+       would not close.
+     - medium
+     - Region areas were derived from release 1.2's placement by unit first. The replica store stands at the
+       west end of a full-width south lane band with its pin side toward every lane, the channels are 10 um, a
+       west channel takes the first capture column's pins, and the ``cap_*`` pins stand over the logic between the
+       capture buffer and the partial banks.
+     - the ``broadcast`` path group at the first placement and at sign-off, the run record of the floorplan
+       (compact-1)
+   * - R37
+     - CI took 57 minutes for four releases on seven cores, and a fifth adds about 100 core-minutes. On 15 cores
+       that is over 30 minutes even with perfect packing, and two flows pinned at 8 threads cannot run side by
+       side.
+     - medium
+     - CI always runs release 1.0 with the 1.1 ECO (cores 0 to 7) beside release 3.0 (cores 8 to 14, flow at 6
+       threads). Releases 2.0 and 1.2 run when their inputs differ from the committed list of input hashes
+       (``runs/release_inputs.txt``, from ``scripts/release_inputs.py``), and CI prints when they were not rebuilt
+       and why. ``make signoff`` rebuilds all five and runs the sign-off command one configuration at a time.
+     - the CI time recorded per step (ci-1), ``make signoff`` from a clean checkout
+   * - R38
+     - At 85% of the area the floorplan's utilization rises from 63% to about 74.4%, and a floorplan check with
+       the 63% figure or the 70% ceiling of the other builds fails it.
+     - low
+     - Release 1.0 keeps 63%. Release 3.0's utilization follows from the area goal, is derived in the
+       specification, and is held to at most 75% by its floorplan check.
+     - the floorplan check of release 3.0: 74.69% with the spares, stated 74.4%

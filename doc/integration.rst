@@ -426,3 +426,68 @@ models. On the sign-off workload it draws 75.3 mW at the typical corner, of whic
 ``VDD`` and 1.30% (9.1 mV) on ``VSS`` (signoff-11, estimates). Both figures rest on the SRAMs' abstract model,
 which charges every clock edge as an access, so with compiled memories the saving of the gated memory clocks
 would be smaller.
+
+Release 3.0 compact derivative
+------------------------------
+
+Release 3.0 is a new layout of release 1.2's netlist at 709 ps in 85% of release 1.0's area, for a cost-reduced
+modem. Its ports and the order of the pins along each edge are release 1.0's, so the modem's netlist connects
+unchanged. Its cycles at every port, its constraints by mode and its port budgets are release 1.2's, which are
+release 1.1's.
+
+What changes for chip integration is the placement of the block:
+
+- The outline is 198.234 x 132.030 um (26,172.8 um2, core 196.074 x 129.870 um), and the abstract is new.
+- The pins keep their edges, layers and order, at new positions (``doc/ivanhoe_tre_compact.pins``):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 10 8 48
+
+     * - ports
+       - edge
+       - layer
+       - position (um)
+     * - ``clk_core``, ``rst_core_n``
+       - south
+       - M5
+       - *x* = 11.484 and 14.508
+     * - ``cap_tvalid``, ``cap_tlast``, ``cap_tdata[31:0]``
+       - north
+       - M5
+       - *x* = 116.172 to 144.924
+     * - ``cfg_rdata[31:0]``, ``cfg_err``, ``cfg_ack``, ``cfg_wdata[31:0]``, ``cfg_addr[15:0]``, ``cfg_we``,
+         ``cfg_req``
+       - east
+       - M4
+       - *y* = 3.948 to 68.412
+     * - ``rst_cfg_n``, ``clk_cfg``
+       - east
+       - M4
+       - *y* = 69.180 and 69.996
+     * - ``res_data[63:0]``, ``res_ready``, ``res_last``, ``res_valid``
+       - east
+       - M4
+       - *y* = 75.276 to 128.076
+     * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+       - west
+       - M4
+       - *y* = 50.172 to 124.092
+
+- The power pins are 36 M7 straps of each supply, from *y* = 1.071 to 130.959 um, ``VSS`` from *x* = 2.808 to
+  192.352 um and ``VDD`` from *x* = 3.704 to 193.248 um, each net every 5.4 um as before.
+- Under the modem's M8 straps of section Power (40 um pitch, ``VSS`` at *y* = 40k and ``VDD`` at 20 + 40k um),
+  the lower outline has three feed rows of each net, 108 feed points each, where release 1.0 had four rows of
+  ``VDD``. The top of each ``VDD`` strap is therefore fed from one end, and the same power in 85% of the area
+  raises the current density. A modem grid with another pitch or offset must be analyzed again with the block.
+
+``make compact-views`` builds the views into ``build/compact/views/`` with the file names of section Views, from
+release 1.2's constraints and the line that takes the spare clock gates' tied enables as unknown
+(``constraints/ivanhoe_tre_spares.sdc``), without which the timer would leave the spare flops unclocked. The
+target fails unless the pin order equals ``doc/ivanhoe_tre_compact.pins`` and its edges and order equal
+``doc/ivanhoe_tre.pins``, and ``make compact-views-checks`` runs release 1.0's view checks on them.
+
+The block carries 59 clusters of spare cells (``spare_*``) for metal-only ECOs, fixed in the base layers, with
+inputs tied and outputs open, and four spare clock gates with their enables tied high. Their flops are on the scan chains, so a chain is up to 1,044 flops long. A later
+metal change may use them without a new placement, and the modem's own checks should leave every ``spare_*``
+instance alone.

@@ -990,3 +990,213 @@ The build is signed off at 709 ps with setup at +49.7 ps (SS) and hold at +3.3 p
 of 331.8 ps and skew of 27.6 ps at SS, 12.1% SLVT, 63.03% utilization at the floorplan and a static IR drop of
 0.70% on ``VDD`` and 1.30% on ``VSS`` (signoff-11, lp-2). Its synthesized netlist has 56,616 cells with 15,635
 registers, as release 1.1's, and 242 clock gates in the final layout against 219 in release 1.1.
+
+Release 3.0 compact derivative
+------------------------------
+
+Release 3.0 is a new layout of release 1.2's netlist, with its function, gating and constraints, at 709 ps in
+an outline of at most 26,200 um2, which is 85% of release 1.0's 30,821 um2. Its ports and the order of the pins
+along each edge are release 1.0's, so the modem's netlist connects unchanged, while the outline, the pin positions
+and the abstract are new. Every target of release 1.2 holds, both power goals included. The netlist is release
+1.2's at 32 lanes, and no unit, lane or memory is cut. The layout carries spare cells for later metal-only ECOs.
+
+Outline
+~~~~~~~
+
+The outline follows from the area goal, and the floorplan's utilization follows from the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die at 1.5:1 within 26,200 um2, 1.08 um margin
+     - at most 132.16 um high
+   * - core rows (0.27 um) and sites (0.054 um)
+     - 481 rows and 3,631 sites, 196.074 x 129.870 um, 25,464.1 um2
+   * - die
+     - 198.234 x 132.030 um, 26,172.8 um2 (1.501:1)
+   * - standard cells with scan (15,631 flops as scan flops), without spares
+     - 10,163.6 um2
+   * - macros
+     - 8,778.0 um2
+   * - utilization at the floorplan, without and with the 82.0 um2 of spare cells
+     - 74.39% and 74.69%
+
+Release 1.0's 63% is that release's utilization and stays so. Release 3.0's settings state 74.4%, and its
+floorplan check holds the figure to at most 75%.
+
+Region areas
+~~~~~~~~~~~~
+
+Before the floorplan was drawn, the area of each region was taken from release 1.2's placement by unit
+(``scripts/region_areas.py``): registers and named cells by their instance names, and every unnamed cell with the
+unit of the nearest named cell through the netlist. At the new placement density each region needs:
+
+.. list-table:: Standard-cell area by region in release 1.2's placement (um2)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - region
+     - cells
+     - at 0.72
+     - at 0.75
+   * - lanes (32)
+     - 4,285.3
+     - 5,952
+     - 5,714
+   * - feed and derotators
+     - 1,054.9
+     - 1,465
+     - 1,407
+   * - stall tree
+     - 29.8
+     - 41
+     - 40
+   * - replica broadcast
+     - 570.8
+     - 793
+     - 761
+   * - capture unit and bank muxes
+     - 387.9
+     - 539
+     - 517
+   * - combiner
+     - 2,059.3
+     - 2,860
+     - 2,746
+   * - tracking strip (tracking, sequencer, register file, result FIFO, register port)
+     - 1,996.7
+     - 2,773
+     - 2,662
+   * - total
+     - 10,384.6
+     - 14,423
+     - 13,846
+
+The core leaves 16,686 um2 outside the macros, so nearly all of it must hold logic, channels included. With
+release 1.0's arrangement the region east of the replica would shrink to about 3,600 um2 against the lanes'
+5,700 to 6,000, and half of the lanes would wrap onto the replica's side without pins.
+
+Floorplan
+~~~~~~~~~
+
+The data flow stays as in release 1.0: capture at the north, the lanes south and east, the combiner north-east and
+the logic strip along the east edge. The arrangement is new:
+
+- The capture buffer stands against the north edge as five columns of two banks, 113.5 um wide. A 10 um channel
+  along the west edge takes the pins of the first column (R0), and the other columns pair back to back (MY | R0)
+  around two 10 um channels. The west channel also holds the logic under the scan pins, which would otherwise
+  stand over a bank.
+- The replica store stands in the south-west corner (MY), with its back to the west edge and its pin side facing
+  east along the whole lane band, which runs below the capture buffer for the full width of the core (45.6 um
+  high). The rows of the west channel continue above it.
+- The four combiner banks stand north-east as two mirrored columns facing a shared 10 um channel, west of a 24 um
+  logic strip along the east edge.
+- The ``cap_*`` pins stand on the north edge between the capture buffer and the partial banks, over the capture
+  unit's logic, from 116.2 to 144.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - lower-left corner (um)
+   * - capture banks 0 and 1
+     - R0
+     - (11.070, 88.944), (11.070, 46.656)
+   * - capture banks 2 and 3
+     - MY
+     - (27.790, 88.944), (27.790, 46.656)
+   * - capture banks 4 and 5
+     - R0
+     - (54.486, 88.944), (54.486, 46.656)
+   * - capture banks 6 and 7
+     - MY
+     - (71.206, 88.944), (71.206, 46.656)
+   * - capture banks 8 and 9
+     - R0
+     - (97.902, 88.944), (97.902, 46.656)
+   * - replica store
+     - MY
+     - (1.080, 1.104)
+   * - partial banks
+     - MY
+     - (146.448, 88.944), (146.448, 46.656)
+   * - score banks
+     - R0
+     - (164.808, 88.944), (164.808, 46.656)
+
+The macro rules of release 1.0 hold (R0 or MY, pin sides on channels of 8 um or more, other sides abutting or 14
+um clear, rows on the M4 track pitch). The pins keep release 1.0's edges and order. Scan and test pins stand on
+the west edge over the west channel (38% to 94% of the height), and ``clk_core`` and ``rst_core_n`` on the south
+edge just east of the replica store (11.5 and 14.5 um). The placement density is 0.72. By region, the placement
+puts the lanes in the south band, the feed in the capture buffer's channels, the capture logic and the stall tree
+between the capture buffer and the partial banks, the combiner over its banks and in the east strip's north half,
+and the tracking strip in the south-east (``doc/units_compact.png``, from ``make compact-unit-map``).
+
+Clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk starts at the south-west corner and runs east along the south edge to the sink median (127.0, 43.0 um).
+The four tap points lie at the sink means of the quadrants: (81.8, 11.1), (89.4, 74.9), (172.2, 11.1) and
+(174.7, 74.9) um. The grid is release 1.0's pattern laid out on the new outline: 36 M7 straps of each supply.
+Under the integration notes' M8 straps, ``VDD`` gets three feed rows instead of four and ``VSS`` three, 108 feed
+points each (``scripts/ir_sources.py``).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 59 clusters of spare cells for metal-only ECOs, named ``spare_NN_*``. A cluster holds one each
+of NAND2x1, NOR2x1, BUFx2, XOR2x2 and AOI21x1 and two INVx1 (RVT), two scan flops (SDFHx1, LVT) and one TIELOx1,
+1.385 um2 in two rows of 2.70 um. The spare clock gates and their tie cells stand beside the clusters. The clusters stand on a 20 um grid over the standard-cell area, and every 10 um
+along the 24 um east strip, where the registers and the sequencer are the likeliest to change. 46 clusters stand
+on the grid and 13 in the strip, no point of the standard-cell area lies more than 15.0 um from a cluster (13.7 um
+in the strip), and the spares take 82.0 um2, 0.74% of the standard-cell area after layout.
+
+- Every input of a spare gate is tied to its cluster's tie cell, and every output is open, so a metal ECO only
+  cuts and reconnects wires.
+- The spare flops are made as plain flops with D tied low before the scan swap, which gives them their scan
+  twin with SE on ``scan_en``, and they are stitched into the chains by location with the other flops.
+- Their clock comes from one spare clock gate (``ICGx2_ASAP7_75t_SL``) with SE on ``scan_en``, which the H-tree
+  copies once for each tap, so each tap drives one spare gate, a sink of the tree like every gate. Each gate has
+  its functional enable tied high through a tie cell of its own (``spare_clock_tie*``), so in func the spare flops
+  are clocked endpoints whose D is constant, and in shift they shift with their chain. The plan tied the enable
+  low. The timer then stops the clock at the gate in both modes, so the first sign-off run with spares found the
+  116 scan inputs behind spare flops unconstrained in func and shift, and with the enable taken as unknown the
+  gates' own enables were unconstrained (compact-2). The spare flops cost about 0.1 mW of clock power.
+  The flow's timer passes no edge through a gate whose enable is held at 1, so the flow and the project's own
+  timing scripts take the spare gates' enables as unknown (``flow/spares_timing.tcl``,
+  ``constraints/ivanhoe_tre_spares.sdc``), while the sign-off command reads release 1.2's constraints alone.
+- The clusters are placed FIRM after the taps and every ``spare_*`` instance is kept from buffer removal and
+  repair. The hold is lifted only around the scan stitch and the clock tree, which rewire the flops.
+
+The spares are counted apart in every figure that follows. The scan chains hold 15,749 flops with the spares
+(chains 0 to 14 of 1,043 or 1,044 in ``clk_core`` and chain 15 of 94 in ``clk_cfg``) and 15,631 without. The
+register-by-register proofs pair the spare flops with those of the netlist that the layout starts from (``2_1_spares.v``), and the final-netlist proof against the RTL includes them.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the synthesized netlist are release 1.2's, so the checks of the RTL (``make compact-latency``,
+``make compact-memory-clocks`` and ``make compact-slot-start``) are release 1.2's. The checks of the layout run on
+release 3.0's final layout and netlist: the floorplan and spare checks, the scan shift through every chain, the
+four-state reset run, final-netlist equivalence with the RTL, the memory-clock checker on the final netlist, the
+clock report, the path groups, the Vt mix and the views with their checks.
+
+The slot count of the feed at every run start is checked by ``tests/lp/slot_start_check.sv``, bound into every
+``lane_feed`` in every run of the testbench (``make lp-slot-start`` and ``make compact-slot-start``): 0 at the
+first run start after a reset, and at every later run start the value it held when the last run ended. This
+makes the argument for control survivor 100 an assertion, since a run start that finds the count at 2 fails it.
+It fails on release 1.1's RTL, whose slot count keeps running between runs, and on two faulty copies of release
+1.2 (``make lp-slot-start-bad``). The sign-off command refuses a testbench that reaches inside the design
+(``bench/inside``), so the checker runs in the project's own runs of the twelve bench tests, and not inside the
+sign-off command's bench, coverage and mutant runs.
+
+The memory-clock checker also runs on the final netlists of releases 1.2 and 3.0
+(``tests/lp/memory_clocks_netlist.sv``). It binds to the macros' escaped instance names, takes the frozen edge from
+the stall decision register (``u_front.u_stall_tree.stall_decision``, loaded from the collision one edge earlier),
+and accepts a macro clock pulse between the rising and falling ``clk_core`` edges. It is seen to fail on netlist
+copies with one gate enable tied high, with the replica's run enable taken away, with a macro clock tied off, with
+the stall decision tied low, unknown or unknown after reset, with a late macro clock, and on a run without clock
+edges (``make lp-memory-clocks-netlist-bad``).

@@ -7,12 +7,13 @@ tracking loop and reports the sleep-clock drift. It is delivered as one hard mac
 1.41 GHz (709 ps), with fifteen SRAMs. The RTL was frozen at synth-8 and changed once since, in synth-9, to close
 a gap in the port resets that the `reset_pulse` run found (`runs/reset-1.rst`). The outline is unchanged.
 Release 1.1 changes two registers by a functional ECO on the release 1.0 layout, release 2.0 is a speed grade
-of release 1.1's function at 1.536 GHz in the same footprint, and release 1.2 is a low-power build of release
-1.1's function at 709 ps in that footprint (all below).
+of release 1.1's function at 1.536 GHz in the same footprint, release 1.2 is a low-power build of release
+1.1's function at 709 ps in that footprint, and release 3.0 is a new layout of release 1.2 in 85% of the area
+with spare cells for metal-only ECOs (all below).
 
 ![routed layout](doc/layout.png)
 
-**Status: releases 1.0, 1.1, 2.0 and 1.2 signed off.** Release 1.0 is built from commit 8cfea14 and signed off
+**Status: releases 1.0, 1.1, 2.0 and 1.2 signed off; release 3.0 passes on its development build and is not yet signed off.** Release 1.0 is built from commit 8cfea14 and signed off
 by signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
 Release 1.1 is built from commit c5f71b9 and signed off by signoff-7 (`runs/signoff-7.rst`,
 `runs/release-2.rst`). Release 2.0 is built from commit b530fcd and signed off by signoff-10, and its release
@@ -168,6 +169,52 @@ The memory saving rests on the abstract SRAM model, which charges every clock ed
 memory would show a smaller one. Two control mutants survive beyond the two of release 1.1 (see
 `doc/spec.rst`, section Release 1.2 low-power build).
 
+## Release 3.0: the compact derivative
+
+Release 3.0 is a new layout of release 1.2's netlist, with its function, clock gating and constraints, at 709 ps
+in 198.234 x 132.030 um, 85% of release 1.0's area, for a cost-reduced modem. Its ports and the order of its pins
+along each edge are release 1.0's, and the outline, pin positions and abstract are new (`doc/integration.rst`,
+section Release 3.0 compact derivative). The floorplan was drawn afresh from the region areas of release 1.2's
+placement: the capture buffer in the north-west behind a west channel, the replica store in the south-west with
+its pins toward a full-width lane band, 10 um channels, the combiner banks north-east and a 24 um logic strip
+along the east edge. The layout carries 59 clusters of spare cells for metal-only ECOs, with two scan flops each
+on the chains. The settings are `flow/config_compact.mk` and `flow/compact.mk`, and the sign-off configuration
+`signoff/ivanhoe_tre_compact.toml` includes the locked limits and holds ports and pin order to release 1.0's
+final DEF (`doc/spec.rst`, section Release 3.0 compact derivative, and `runs/compact-1.rst`,
+`runs/compact-2.rst`, `runs/signoff-13.rst`).
+
+![routed layout of release 3.0](doc/layout_compact.png)
+
+**Status: not yet signed off.** The development build gives SIGNOFF PASS on `signoff/ivanhoe_tre_compact.toml`
+(signoff-13) and every own check passes on it, but the one `make signoff` from a clean checkout that rebuilds and
+signs off all five releases, and the release run of release 3.0, have not been run yet. Figures come from
+signoff-13 and compact-2 on the development build.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-13 |
+| die area | at most 26,200 um2 at 1.5:1 | 26,172.8 um2 (198.234 x 132.030 um, 1.501:1) | signoff-13 |
+| total power of the workload at TT | at most 85 mW | 75.96 mW (estimate) | signoff-13 |
+| standard-cell power (total less memories) | at most 44 mW | 43.23 mW | signoff-13 |
+| clk_core period, setup and hold at SS, TT and FF, both modes | 709 ps, no negative slack | setup +57.3 ps (SS), hold +7.1 ps (FF) | signoff-13 |
+| `window_cycles`, `burst_cycles` | at most 16,384 | 16,384 and 16,384 | bench `workload`, signoff-13 |
+| `stall` and `broadcast` groups, SS and FF | reported apart, no exception | SS setup +184.9 / +71.7 ps, FF hold +11.8 / +9.6 ps | compact-2, `make compact-path-groups` |
+| clk_core insertion / skew at SS and FF | at most 380 / 60 ps | 319.3 / 25.3 ps and 219.4 / 18.8 ps | compact-2, `make compact-clock-report` |
+| SLVT share | at most 32% | 11.4% of standard cells | compact-2, `make compact-vt-mix` |
+| utilization at the floorplan | derived, at most 75% | 74.69% with spares, stated 74.4% | compact-2, `make compact-check-floorplan` |
+| spare cells | about 40 clusters, under 1% of cell area | 59 clusters, 83.0 um2 (0.74%), every point within 15.5 um | compact-2, `make compact-check-final` |
+| ports and pin order | release 1.0's | equal (frozen check, and the pin order file) | signoff-13, `make compact-views` |
+| final netlist against the RTL | proved equal | equal, spares included | `make compact-final-equiv` |
+| scan shift through every chain | every chain | 16 of 16, 15,749 flops with spares | `make compact-scan-sim` |
+| memory clocks on the final netlist | a pulse exactly with each access, none at a frozen edge | 0 mismatches, no replica pulse at 1,103 frozen edges | `make compact-memory-clocks-netlist` |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% (estimates) | signoff-13 |
+| mutants, coverage | 85% and 70%; 90% | 30 of 30 and 16 of 20; 97.8% and 97.9% | signoff-13 |
+
+The RTL, synthesized netlist and testbench are release 1.2's, so its latency, memory-clock and slot-count checks
+on the RTL are release 1.2's (`make compact-latency compact-memory-clocks compact-slot-start`). The spare clock
+gates have their functional enable tied high rather than low as planned, because the timer stops a clock at a gate
+whose enable is tied low and the sign-off command then found 116 scan inputs unconstrained (`runs/compact-2.rst`).
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with its arithmetic, pipeline, floorplan and clocking.
@@ -187,14 +234,15 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: sign-off's lock, design and bench checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks on the placed design, the clock-gate, scan-shift and path-group checks, the flow gate against `signoff/pending`, sign-off's layout checks, and the equivalence of the final netlist with the RTL; then for release 1.1 the patched sources, the drop counter unit test, the ECO on the routed layout, its flow gate, sign-off's lock, design, bench, frozen and layout checks on the ECO, and the equivalence of its netlist with the patched RTL; then for release 2.0 the grade's sources and synthesis, sign-off's lock, design and bench checks on the grade, the latency check against release 1.1 at 0.651 and 0.709 ns, the grade's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL; then for release 1.2 the build's sources and synthesis, sign-off's lock, design and bench checks on it, the latency check against release 1.1, the memory-clock checker with its faulty copies, the build's flow through detailed routing with its flow gate and floorplan check, sign-off's early checks and the equivalence of its final netlist with its RTL |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for release 1.0, then for the release 1.1 ECO, the release 2.0 grade and the release 1.2 low-power build |
+| `make ci` | the test command, run by CI: release 1.0 with the release 1.1 ECO on cores 0 to 7 (sign-off's lock, design, bench, coverage and mutant checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks, the clock-gate, scan-shift and path-group checks, the flow gate, sign-off's layout checks and final equivalence, then the ECO with its unit test, flow gate, sign-off checks and equivalence) beside release 3.0 on cores 8 to 14 (`ci-compact`: release 1.2's synthesis, sign-off's lock, design and bench checks, the latency, memory-clock and slot-count checks, the flow through detailed routing with its flow gate, floorplan and spare checks, the netlist memory-clock check, sign-off's early checks and final equivalence); releases 2.0 and 1.2 (`ci-fast`, `ci-lp`) only where an input differs from the list in `runs/release_inputs.txt`, with a line saying why when they are not rebuilt; each step's time in `build/ci/times.txt` |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for releases 1.0, 1.1, 2.0, 1.2 and 3.0, release 3.0's build beside the others and the five sign-off runs one at a time |
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
 | `make eco` | a timing ECO round on the routed database, as a variant of its own |
 | `make eco1-synth eco1-layout eco1-views` | release 1.1: the patched sources and their synthesis under `build/eco1/`, the ECO on the release 1.0 routed database as the variant `eco1`, and its views in `build/eco1/views/` |
 | `make fast-synth fast-flow fast-views` | release 2.0: the grade's patched sources and their synthesis under `build/fast/`, its layout as the variant `fast`, and its views in `build/fast/views/` |
 | `make lp-synth lp-flow lp-views` | release 1.2: the build's patched sources and their synthesis under `build/lp/`, its layout as the variant `lp`, and its views in `build/lp/views/` |
+| `make compact-flow compact-views` | release 3.0: release 1.2's netlist laid out as the variant `compact`, with its spare cells, and its views in `build/compact/views/` |
 | `make fast-trial` | the trial: release 1.1's netlist laid out at 651 ps with release 1.0's scripts, as the variant `fast-trial` |
 | `make views` | GDS, LEF, SS and FF timing models, netlist, SPEF, SS and FF constraints and pin order in `build/views/` |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
