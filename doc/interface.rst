@@ -548,3 +548,11 @@ Release 1.2 runs at 709 ps like release 1.1, and everything in this document hol
 For the same requests and inputs, every record, result beat and register-port answer comes at the same
 ``clk_core`` cycle as in release 1.1, so every offset of the table above is 0 for it as well. The gated memory
 clocks and the correlator region's clock, which stops between runs, are not visible at the ports.
+
+Release 3.0 compact derivative
+------------------------------
+
+Release 3.0 is release 1.2's netlist in a smaller outline, so everything in this document holds for it as for
+release 1.2. Its ports and their order along each edge are release 1.0's, and only their positions change
+(integration notes, section Release 3.0 compact derivative). The spare cells that it carries drive no port and no
+register that a port or register access reads.

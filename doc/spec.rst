@@ -1200,3 +1200,13 @@ and accepts a macro clock pulse between the rising and falling ``clk_core`` edge
 copies with one gate enable tied high, with the replica's run enable taken away, with a macro clock tied off, with
 the stall decision tied low, unknown or unknown after reset, with a late macro clock, and on a run without clock
 edges (``make lp-memory-clocks-netlist-bad``).
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The development build is signed off at 709 ps with setup at +57.3 ps (SS) and hold at +7.1 ps (FF), 75.96 mW on
+the workload at TT of which 43.23 mW in the standard cells, and a static IR drop of 1.49% on ``VDD`` and 1.57% on
+``VSS`` (signoff-13, estimates). Its ``clk_core`` insertion is 319.3 ps with 25.3 ps of skew at SS and 219.4 ps
+with 18.8 ps at FF, SLVT is 11.4% of the standard cells, and the ``broadcast`` group keeps +71.7 ps of setup at SS
+(compact-2). The standard cells draw 0.62 mW more than release 1.2's, most of it in the clock network, where the
+spare flops are clocked in every cycle.

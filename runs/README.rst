@@ -571,3 +571,37 @@ includes them too.
      - ``make signoff`` from a clean checkout of e9d7329: SIGNOFF PASS on releases 1.0 (30 checks), 1.1 (31), 2.0
        (31) and 1.2 (31), final DEFs equal to signoff-10's and signoff-11's, all 57 own scripts pass
        (signoff-12.rst)
+   * - compact-1
+     - sign-off
+     - 38.4
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 19,963
+     - 56,601
+     - release 3.0's floorplan in 198.234 x 132.030 um without spares, laid out at 6 threads: every layout,
+       timing, power and IR check passes, SIGNOFF FAIL only on the frozen start, the pin order file, the record and
+       the testbench's bind (compact-1.rst)
+   * - compact-2
+     - layout
+     - 57.5
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,126
+     - 57,413
+     - 59 spare clusters, port buffers again after placement, spare gates tied high; four development sign-off
+       runs, one cause each; every own check of the build passes (compact-2.rst)
+   * - signoff-13
+     - sign-off
+     - 57.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,126
+     - 57,413
+     - release 3.0's development build with the record option: SIGNOFF PASS, 30 checks, nothing open; cells
+       count the netlist that the layout starts from, 598 spare cells included (signoff-13.rst)
