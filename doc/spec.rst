@@ -1164,7 +1164,7 @@ in the strip), and the spares take 82.0 um2, 0.74% of the standard-cell area aft
   are clocked endpoints whose D is constant, and in shift they shift with their chain. The plan tied the enable
   low. The timer then stops the clock at the gate in both modes, so the first sign-off run with spares found the
   116 scan inputs behind spare flops unconstrained in func and shift, and with the enable taken as unknown the
-  gates' own enables were unconstrained (compact-2). The spare flops cost about 0.1 mW of clock power.
+  gates' own enables were unconstrained (compact-2). With them and the tree rebuilt for the new floorplan, the clock network draws 0.53 mW more than release 1.2's.
   The flow's timer passes no edge through a gate whose enable is held at 1, so the flow and the project's own
   timing scripts take the spare gates' enables as unknown (``flow/spares_timing.tcl``,
   ``constraints/ivanhoe_tre_spares.sdc``), while the sign-off command reads release 1.2's constraints alone.

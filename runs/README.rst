@@ -605,3 +605,14 @@ includes them too.
      - 57,413
      - release 3.0's development build with the record option: SIGNOFF PASS, 30 checks, nothing open; cells
        count the netlist that the layout starts from, 598 spare cells included (signoff-13.rst)
+   * - release-6
+     - sign-off
+     - 57.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,126
+     - 57,413
+     - release bars of release 3.0 on its development build, record equal to signoff-13's: SIGNOFF PASS, 31
+       checks, nothing open; a clean ``make signoff`` of the five releases is still to run (release-6.rst)

@@ -186,9 +186,9 @@ final DEF (`doc/spec.rst`, section Release 3.0 compact derivative, and `runs/com
 ![routed layout of release 3.0](doc/layout_compact.png)
 
 **Status: not yet signed off.** The development build gives SIGNOFF PASS on `signoff/ivanhoe_tre_compact.toml`
-(signoff-13) and every own check passes on it, but the one `make signoff` from a clean checkout that rebuilds and
-signs off all five releases, and the release run of release 3.0, have not been run yet. Figures come from
-signoff-13 and compact-2 on the development build.
+(signoff-13) and passes the release bars with nothing open (release-6), CI rebuilds it byte for byte (ci-1), and
+every own check of release 3.0 passes on it. The one `make signoff` from a clean checkout that rebuilds and signs
+off all five releases has not been run yet. Figures come from signoff-13 and compact-2 on the development build.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -203,7 +203,8 @@ signoff-13 and compact-2 on the development build.
 | SLVT share | at most 32% | 11.4% of standard cells | compact-2, `make compact-vt-mix` |
 | utilization at the floorplan | derived, at most 75% | 74.69% with spares, stated 74.4% | compact-2, `make compact-check-floorplan` |
 | spare cells | about 40 clusters, under 1% of cell area | 59 clusters, 83.0 um2 (0.74%), every point within 15.5 um | compact-2, `make compact-check-final` |
-| ports and pin order | release 1.0's | equal (frozen check, and the pin order file) | signoff-13, `make compact-views` |
+| ports and pin order | release 1.0's | equal (frozen check, and 223 pins in the pin order file) | signoff-13, `make compact-views` |
+| views and their checks | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | every check passes | `make compact-views-checks` |
 | final netlist against the RTL | proved equal | equal, spares included | `make compact-final-equiv` |
 | scan shift through every chain | every chain | 16 of 16, 15,749 flops with spares | `make compact-scan-sim` |
 | memory clocks on the final netlist | a pulse exactly with each access, none at a frozen edge | 0 mismatches, no replica pulse at 1,103 frozen edges | `make compact-memory-clocks-netlist` |
