@@ -120,7 +120,6 @@ ci-inputs-bad:
 
 # each step in a make of its own, so that every step sees the files that the steps before it wrote
 ci-chain-base:
-	$(call ci_step,ci-function,$(MAKE) ci-function)
 	$(call ci_step,check-netlist reset-sim,$(MAKE) check-netlist reset-sim)
 	$(call ci_step,ci-flow,$(MAKE) ci-flow)
 	$(call ci_step,ci-early,$(MAKE) ci-early)
@@ -129,8 +128,11 @@ ci-chain-base:
 	$(call ci_step,ci-equiv,$(MAKE) ci-equiv)
 	$(call ci_step,ci-eco1,$(MAKE) ci-eco1)
 
+# Release 1.0's sign-off function checks read no layout, so they follow release 3.0's chain on its cores, where
+# they end about when release 1.0's layout chain does (ci-1: 12 and 24 minutes, 36 in one chain).
 ci-chain-compact:
 	$(call ci_step,ci-compact,$(MAKE) ci-compact)
+	$(call ci_step,ci-function,$(MAKE) ci-function CI_FUNCTION_JOBS=7)
 
 ci-rebuilt:
 	for step in $$(cat $(CI_DIR)/rebuilt.txt 2>/dev/null); do \
@@ -161,8 +163,9 @@ echo "steps: $$(awk -F '\t' '$$4 == 0' $(CI_STEPS) | wc -l) passed, $$(wc -l < $
 exit $$failed
 endef
 
+CI_FUNCTION_JOBS ?= 8
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out build/signoff/function
 
 ci-flow: build/synth/ivanhoe_tre.v
 	$(MAKE) floorplan place check-floorplan cts route final
