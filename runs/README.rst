@@ -616,3 +616,14 @@ includes them too.
      - 57,413
      - release bars of release 3.0 on its development build, record equal to signoff-13's: SIGNOFF PASS, 31
        checks, nothing open; a clean ``make signoff`` of the five releases is still to run (release-6.rst)
+   * - ci-2
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``.ci/run`` in a clean clone with release 1.0's function checks after release 3.0's chain: passes in 24 min
+       14 s, releases 2.0 and 1.2 not rebuilt, final DEFs equal to the development builds (ci-2.rst)

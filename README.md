@@ -186,7 +186,7 @@ final DEF (`doc/spec.rst`, section Release 3.0 compact derivative, and `runs/com
 ![routed layout of release 3.0](doc/layout_compact.png)
 
 **Status: not yet signed off.** The development build gives SIGNOFF PASS on `signoff/ivanhoe_tre_compact.toml`
-(signoff-13) and passes the release bars with nothing open (release-6), CI rebuilds it byte for byte (ci-1), and
+(signoff-13) and passes the release bars with nothing open (release-6), CI rebuilds it byte for byte in 24 minutes (ci-2), and
 every own check of release 3.0 passes on it. The one `make signoff` from a clean checkout that rebuilds and signs
 off all five releases has not been run yet. Figures come from signoff-13 and compact-2 on the development build.
 
@@ -235,7 +235,7 @@ named in `tools/README.rst`. `build/` holds every result and starts empty in a c
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by CI: release 1.0 with the release 1.1 ECO on cores 0 to 7 (sign-off's lock, design, bench, coverage and mutant checks, the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks, the clock-gate, scan-shift and path-group checks, the flow gate, sign-off's layout checks and final equivalence, then the ECO with its unit test, flow gate, sign-off checks and equivalence) beside release 3.0 on cores 8 to 14 (`ci-compact`: release 1.2's synthesis, sign-off's lock, design and bench checks, the latency, memory-clock and slot-count checks, the flow through detailed routing with its flow gate, floorplan and spare checks, the netlist memory-clock check, sign-off's early checks and final equivalence); releases 2.0 and 1.2 (`ci-fast`, `ci-lp`) only where an input differs from the list in `runs/release_inputs.txt`, with a line saying why when they are not rebuilt; each step's time in `build/ci/times.txt` |
+| `make ci` | the test command, run by CI: release 1.0 with the release 1.1 ECO on cores 0 to 7 (the netlist checks, the four-state reset simulation, the flow through detailed routing with the floorplan check, sign-off's early checks, the clock-gate, scan-shift and path-group checks, the flow gate, sign-off's layout checks and final equivalence, then the ECO with its unit test, flow gate, sign-off checks and equivalence) beside release 3.0 on cores 8 to 14 (`ci-compact`: release 1.2's synthesis, sign-off's lock, design and bench checks, the latency, memory-clock and slot-count checks, the flow through detailed routing with its flow gate, floorplan and spare checks, the netlist memory-clock check, sign-off's early checks and final equivalence, then release 1.0's sign-off lock, design, bench, coverage and mutant checks); releases 2.0 and 1.2 (`ci-fast`, `ci-lp`) only where an input differs from the list in `runs/release_inputs.txt`, with a line saying why when they are not rebuilt; each step's time in `build/ci/times.txt` |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run and the project's own scripts, for releases 1.0, 1.1, 2.0, 1.2 and 3.0, release 3.0's build beside the others and the five sign-off runs one at a time |
 | `make synth` | synthesis to `build/synth/ivanhoe_tre.v` |
 | `make floorplan place cts route final` | the layout flow under `build/flow/` |
