@@ -616,6 +616,17 @@ includes them too.
      - 57,413
      - release bars of release 3.0 on its development build, record equal to signoff-13's: SIGNOFF PASS, 31
        checks, nothing open; a clean ``make signoff`` of the five releases is still to run (release-6.rst)
+   * - ci-1
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``.ci/run`` in a clean clone of 60c5997, release 1.0 with the ECO beside release 3.0: passes in 36 min 44 s,
+       releases 2.0 and 1.2 not rebuilt (ci-1.rst)
    * - ci-2
      - CI
      - n/a
