@@ -366,7 +366,7 @@ with spare cells for metal-only ECOs.
        (``runs/release_inputs.txt``, from ``scripts/release_inputs.py``), and CI prints when they were not rebuilt
        and why. ``make signoff`` rebuilds all five and runs the sign-off command one configuration at a time.
      - the CI time recorded per step (ci-1: 36.7 min; ci-2, with release 1.0's function checks on release 3.0's
-       cores: 24.2 min), ``make signoff`` from a clean checkout, not yet run
+       cores: 24.2 min), ``make signoff`` from a clean checkout (signoff-14: all five releases in 3 h 51 min)
    * - R38
      - At 85% of the area the floorplan's utilization rises from 63% to about 74.4%, and a floorplan check with
        the 63% figure or the 70% ceiling of the other builds fails it.

@@ -638,3 +638,26 @@ includes them too.
      - n/a
      - ``.ci/run`` in a clean clone with release 1.0's function checks after release 3.0's chain: passes in 24 min
        14 s, releases 2.0 and 1.2 not rebuilt, final DEFs equal to the development builds (ci-2.rst)
+   * - signoff-14
+     - sign-off
+     - 57.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,126
+     - 57,413
+     - ``make signoff`` from a clean checkout of f1f2174: SIGNOFF PASS on releases 1.0 (30 checks), 1.1 (31), 2.0
+       (31), 1.2 (31) and 3.0 (31), every final DEF equal to the earlier runs', all 80 own checks pass, 3 h 51 min;
+       figures are release 3.0's (signoff-14.rst)
+   * - release-7
+     - sign-off
+     - 57.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 20,126
+     - 57,413
+     - release bars of release 3.0 on signoff-14's build, record equal to signoff-13's: SIGNOFF PASS, 31 checks,
+       nothing open (release-7.rst)

@@ -13,15 +13,16 @@ with spare cells for metal-only ECOs (all below).
 
 ![routed layout](doc/layout.png)
 
-**Status: releases 1.0, 1.1, 2.0 and 1.2 signed off; release 3.0 passes on its development build and is not yet signed off.** Release 1.0 is built from commit 8cfea14 and signed off
-by signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
+**Status: releases 1.0, 1.1, 2.0, 1.2 and 3.0 signed off.** Release 1.0 is built from commit 8cfea14 and signed
+off by signoff-6, and its release run (`--release`) gives SIGNOFF PASS with nothing open (`runs/release-1.rst`).
 Release 1.1 is built from commit c5f71b9 and signed off by signoff-7 (`runs/signoff-7.rst`,
 `runs/release-2.rst`). Release 2.0 is built from commit b530fcd and signed off by signoff-10, and its release
 run gives SIGNOFF PASS with nothing open (`runs/release-4.rst`). Release 1.2 is built from commit e9d7329 and
 signed off by signoff-12, and its release run gives SIGNOFF PASS with nothing open (`runs/release-5.rst`).
-`make signoff` from a clean checkout of e9d7329 rebuilds and signs off all four (`runs/signoff-12.rst`), with
-the final layouts of releases 1.0, 1.1 and 2.0 byte for byte those of signoff-10 and every own script passing. The
-table below gives release 1.0.
+Release 3.0 is built from commit f1f2174 and signed off by signoff-14, and its release run gives SIGNOFF PASS
+with nothing open (`runs/release-7.rst`). `make signoff` from a clean checkout of f1f2174 rebuilds and signs off
+all five in 3 h 51 min (`runs/signoff-14.rst`), with every final layout byte for byte that of the earlier runs and every
+own script passing. The table below gives release 1.0.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -185,14 +186,15 @@ final DEF (`doc/spec.rst`, section Release 3.0 compact derivative, and `runs/com
 
 ![routed layout of release 3.0](doc/layout_compact.png)
 
-**Status: not yet signed off.** The development build gives SIGNOFF PASS on `signoff/ivanhoe_tre_compact.toml`
-(signoff-13) and passes the release bars with nothing open (release-6), CI rebuilds it byte for byte in 24 minutes (ci-2), and
-every own check of release 3.0 passes on it. The one `make signoff` from a clean checkout that rebuilds and signs
-off all five releases has not been run yet. Figures come from signoff-13 and compact-2 on the development build.
+**Status: signed off.** Release 3.0 is built from commit f1f2174. signoff-14 (`make signoff` from a clean
+checkout of that commit) gives SIGNOFF PASS on `signoff/ivanhoe_tre_compact.toml` beside the other four releases,
+with every own check of release 3.0 passing, and the release run on that build passes with nothing open
+(release-7). The final layout equals the development build's of signoff-13 byte for byte, so the figures below,
+from signoff-13 and compact-2, are those of the signed-off layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-13 |
+| sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and the release run with nothing open | signoff-14, release-7 |
 | die area | at most 26,200 um2 at 1.5:1 | 26,172.8 um2 (198.234 x 132.030 um, 1.501:1) | signoff-13 |
 | total power of the workload at TT | at most 85 mW | 75.96 mW (estimate) | signoff-13 |
 | standard-cell power (total less memories) | at most 44 mW | 43.23 mW | signoff-13 |
