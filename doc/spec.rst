@@ -105,7 +105,7 @@ starts at 0. Iteration *i* = 0 to ``TRACK_ITERS`` - 1 does the following.
    F\ :sub:`i+1` = (F\ :sub:`i` + asr(e\ :sub:`f`, ``KF1``) + V\ :sub:`i+1`) mod 2^24.
 6. τ\ :sub:`i+1` = clamp(τ\ :sub:`i` + asr(d\ :sub:`t`, ``KT``) + A, 0, 256 (``WINDOW`` - 1)), where the
    aiding term A is asr(V\ :sub:`i+1`, ``KA``), or 0 when ``KA`` is 24 or more.
-7. The lock count becomes min(count + 1, 4) when |d\ :sub:`t`| <= ``LOCK_T``, |e\ :sub:`f`| <= ``LOCK_F`` and
+7. The lock count becomes min(count + 1, 4) when \|d\ :sub:`t`\| <= ``LOCK_T``, \|e\ :sub:`f`\| <= ``LOCK_F`` and
    p\ :sub:`P` > max(p\ :sub:`E`, p\ :sub:`L`), and 0 otherwise. The last condition keeps a silent burst, whose
    errors are both 0, from reading as lock.
 
@@ -1035,7 +1035,7 @@ unit of the nearest named cell through the netlist. At the new placement density
 
 .. list-table:: Standard-cell area by region in release 1.2's placement (um2)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
    * - region
      - cells
@@ -1204,9 +1204,10 @@ edges (``make lp-memory-clocks-netlist-bad``).
 Results of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The development build is signed off at 709 ps with setup at +57.3 ps (SS) and hold at +7.1 ps (FF), 75.96 mW on
-the workload at TT of which 43.23 mW in the standard cells, and a static IR drop of 1.49% on ``VDD`` and 1.57% on
-``VSS`` (signoff-13, estimates). Its ``clk_core`` insertion is 319.3 ps with 25.3 ps of skew at SS and 219.4 ps
+The derivative is signed off at 709 ps with setup at +57.3 ps (SS) and hold at +7.1 ps (FF), 75.96 mW on the
+workload at TT of which 43.23 mW in the standard cells, and a static IR drop of 1.49% on ``VDD`` and 1.57% on
+``VSS`` (signoff-13 on the development build and signoff-14 from a clean checkout, on the same final layout;
+power and IR drop are estimates). Its ``clk_core`` insertion is 319.3 ps with 25.3 ps of skew at SS and 219.4 ps
 with 18.8 ps at FF, SLVT is 11.4% of the standard cells, and the ``broadcast`` group keeps +71.7 ps of setup at SS
 (compact-2). The standard cells draw 0.62 mW more than release 1.2's, most of it in the clock network, where the
 spare flops are clocked in every cycle.

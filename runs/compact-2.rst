@@ -1,5 +1,5 @@
 compact-2: spare cells and sign-off of release 3.0
-=================================================
+==================================================
 
 The spare cells (59 clusters, four spare clock gates after the tree) were added to compact-1's floorplan, and
 the layout was signed off in four development runs of the sign-off command. Each run found one cause, which was

@@ -1,5 +1,5 @@
 cts-2: trunk and H-tree against the stock tree
-=============================================
+==============================================
 
 The plan's tree is built by ``flow/clock_tree.tcl`` ahead of the tree builder. It finds every register and SRAM
 clock pin behind ``clk_core``, gates passed through, and takes their median in x and in y as the centre, so that

@@ -1,5 +1,5 @@
 synth-3: reset pins relaxed the whole core clock
-===============================================
+================================================
 
 After an update of the register port, synthesis reported that the core clock was out of reach by 468 ps and
 built the whole design for what it took to be reachable. The netlist came out 4,100 cells smaller than synth-2,
