@@ -218,6 +218,9 @@ on the RTL are release 1.2's (`make compact-latency compact-memory-clocks compac
 gates have their functional enable tied high rather than low as planned, because the timer stops a clock at a gate
 whose enable is tied low and the sign-off command then found 116 scan inputs unconstrained (`runs/compact-2.rst`).
 
+`signoff/ivanhoe_tre_compact_eco2.limits.toml` holds the locked limits of release 3.1, a metal-only ECO on release
+3.0 that has not been started. No configuration includes it yet.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with its arithmetic, pipeline, floorplan and clocking.
