@@ -144,10 +144,13 @@ A reset of ``clk_core`` alone:
 - aborts any acquisition, empties the result FIFO and drops ``res_valid`` from the first edge after the pin falls;
 - disarms the capture slot and clears every counter and register of the core to its reset value;
 - loses capture beats that arrive while the core is in reset, and does not count them as dropped;
+- leaves the contents of the capture buffer and the replica store undefined;
 - leaves the register-port side running. A request that arrives while that side sees the core in reset is
-  answered at once with ``cfg_err`` and has no effect. That side sees the core out of reset three ``clk_cfg``
-  edges after the core leaves it, so a request in the first ``clk_cfg`` cycles after a core reset is refused. A request already forwarded to the core is carried out
-  by the core after it leaves reset, and then answered, so its effect and its answer agree.
+  answered with ``cfg_err`` one ``clk_cfg`` edge after ``cfg_req`` is first sampled, and has no effect. That
+  side sees the core out of reset two or three ``clk_cfg`` edges after the core leaves it, by the phase of the
+  clocks, so a request in the first ``clk_cfg`` cycles after a core reset is refused. A core reset pulse that no
+  ``clk_core`` edge samples low may not be seen there at all. A request already forwarded to the core is
+  carried out by the core after it leaves reset, and then answered, so its effect and its answer agree.
 
 In ``shift`` (``test_mode`` high) the two-stage synchronizers are bypassed: the port stages follow the reset pin
 directly, and the tree follows it without the synchronizer delay, so with the pin high before edge *e*
@@ -155,8 +158,9 @@ the domain, port stages included, leaves reset at edge *e* + 2.
 
 A reset of ``clk_cfg`` alone leaves the core running. A request that the core had already sampled is completed
 by the core, and only its answer is lost. The host must therefore read a register back to learn whether a write
-issued before a ``clk_cfg`` reset took effect. After the reset, ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` are 0 until the next answer (in ``func``),
-and a new request is accepted from the first cycle out of reset.
+issued before a ``clk_cfg`` reset took effect. After the reset (in ``func``), ``cfg_ack`` is 0 until the next
+answer, and ``cfg_err`` and ``cfg_rdata`` are 0 until they take that answer's values, up to three ``clk_cfg``
+edges before ``cfg_ack`` rises. A new request is accepted from the first cycle out of reset.
 
 Modes
 -----
@@ -174,8 +178,8 @@ Register port
 
 The register port uses a four-phase handshake in ``clk_cfg``. The host raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. ``cfg_err`` and ``cfg_rdata``
-are valid while ``cfg_ack`` is high. The host then drops ``cfg_req``, and ``cfg_ack`` falls after it. The next
-request may be raised once ``cfg_ack`` is low.
+are valid while ``cfg_ack`` is high. The host then drops ``cfg_req``, and ``cfg_ack`` falls one ``clk_cfg`` edge
+after ``cfg_req`` is first sampled low. The next request may be raised once ``cfg_ack`` is low.
 
 Every input is registered in ``clk_cfg`` flops. The request is forwarded to the core as a level through a
 two-flop synchronizer, and the held address and data are sampled by the core only after that level is seen.
@@ -184,7 +188,8 @@ synchronizer. The register-port side then drops the forwarded level and waits un
 fallen before it raises ``cfg_ack``, so an acknowledged request is no longer visible to the core. The core's side of
 the handshake keeps its answer level through a core reset, so a request that was answered just before a core
 reset is not carried out again after it. ``cfg_ack`` rises seven ``clk_cfg`` edges after ``cfg_req`` is first
-sampled. The effect of a request takes place in one ``clk_core`` cycle, before its answer leaves the core.
+sampled, or eight for a read or write of ``REPLICA[n]`` that is carried out. The effect of a request takes place
+in one ``clk_core`` cycle, before its answer leaves the core.
 
 Register map
 ------------
@@ -215,8 +220,8 @@ in the table of refusals is answered with ``cfg_err`` and has no effect. Reads h
      - ``STATUS``
      - RO
      - 0
-     - [0] ``BUSY``, [1] ``CAP_ARMED``, [2] ``LOCKED`` of the last acquisition, [15:8] ``SEQ`` of the next
-       acquisition
+     - [0] ``BUSY``, [1] ``CAP_ARMED``, [2] ``LOCKED`` of the last finished acquisition, [15:8] ``SEQ`` of
+       the next acquisition
    * - 0x0003
      - ``ACQ_CFG``
      - RW
@@ -315,20 +320,20 @@ and is answered with ``cfg_err``.
      - refused
    * - ``START`` while ``BUSY``
      - refused
-   * - ``START`` while idle, with ``WINDOW`` of 0 or over 2048, a selected slot that ends beyond word 2560,
+   * - ``START`` while idle, with ``WINDOW`` of 0 or over 2048, a selected slot that runs past word 2559,
        or ``TRACK_ITERS`` above 0 with ``WINDOW`` below 3
      - refused
    * - ``START`` while an armed capture slot overlaps any selected burst slot
      - refused
    * - write to ``CAP_BASE`` or ``CAP_WORDS`` while ``CAP_ARMED``
      - refused
-   * - ``ARM`` while ``CAP_ARMED``, with ``CAP_WORDS`` of 0, or with a slot that ends beyond word 2560
+   * - ``ARM`` while ``CAP_ARMED``, with ``CAP_WORDS`` of 0, or with a slot that runs past word 2559
      - refused
    * - ``ARM`` while ``BUSY``, with a capture slot that overlaps any selected burst slot of the running
        acquisition
      - refused
    * - any request while the register-port side sees the core in reset
-     - refused at once, by the register-port side
+     - refused by the register-port side (section Resets)
    * - write to a register that the running acquisition does not read, while ``BUSY`` (``CAP_BASE``,
        ``CAP_WORDS``, ``ARM``)
      - carried out
@@ -363,10 +368,14 @@ with replica ``REPLICA`` and NCO frequency ``NCO_FREQ``. The acquisition runs in
 Group *g* covers offsets *g* x ``LANES`` to *g* x ``LANES`` + ``LANES`` - 1, and there are
 *G* = ceil(``WINDOW`` / ``LANES``) groups. Passes run in pass-major order: pass *p* = *g* x ``BURSTS`` + *b*
 correlates group *g* against burst *b*, so there are *P* = *G* x ``BURSTS`` passes of 256 cycles each. After
-the last pass, ``TRACK_ITERS`` tracking iterations follow, each one pass long, and then the result record.
+the last pass, ``TRACK_ITERS`` tracking iterations follow, each 1,187 cycles long at 32 lanes, plus its stalls,
+and then the result record.
 
 When the core accepts a ``START``, it sets ``BUSY`` and pushes the start record into the result FIFO in the
-next cycle.
+next cycle. ``BUSY`` falls, and ``LOCKED`` is updated, at the edge at which the result record's last beat enters
+the result FIFO. At 32 lanes, with the result FIFO empty and no beat waiting when ``START`` is written and
+``res_ready`` high, the result record is first valid 256 (*P* + 1) + 332 + 1,187 x ``TRACK_ITERS`` cycles after
+the start record is first valid, plus one cycle per stall.
 
 Lane-feed read schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +533,8 @@ Release 2.0 speed grade
 The release 2.0 speed grade runs ``clk_core`` at 651 ps (1.536 GHz) instead of 709 ps. Everything else in this
 document holds for it as for release 1.1, ``clk_cfg`` at 4.069 ns included.
 
-No latency is added. For the same requests and the same inputs, every record, every result beat and every
-register-port answer comes at the same ``clk_core`` cycle as in release 1.1. The offset below is the number of
+No latency is added. Run on the same clocks with the same inputs at the same edges, release 2.0 gives every
+record, result beat and register-port answer at the same edge as release 1.1. The offset below is the number of
 ``clk_core`` cycles by which the grade is later than release 1.1.
 
 .. list-table::

@@ -165,9 +165,9 @@ the dumps of a segment to the combiner in the following 32 cycles, so the partia
 cycle and the DFT reads the other bank at the same rate.
 
 An acquisition of *G* groups and ``BURSTS`` bursts takes a prologue of 256 cycles, *G* x ``BURSTS`` passes of
-256 cycles, and a fixed drain and search latency. At 32 lanes one burst over 2,048 offsets therefore costs
-16,384 cycles per window, and each further burst 16,384 cycles, which are the two throughput goals. Collisions
-add exactly one cycle each, and back-pressure the cycles that it holds.
+256 cycles, and a fixed drain and search latency of 332 cycles at 32 lanes. At 32 lanes one burst over 2,048
+offsets therefore costs 16,384 cycles per window, and each further burst 16,384 cycles, which are the two
+throughput goals. Collisions add exactly one cycle each, and back-pressure the cycles that it holds.
 
 Size
 ----
@@ -278,7 +278,7 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk_core`` enters at the southwest corner, and the lane array fills the far half of the block. A placed trunk
-of large LVT buffers runs east along the south edge on M6 and M7 at double width and spacing to the centroid of
+of large SLVT buffers runs east along the south edge on M6 and M7 at double width and spacing to the centroid of
 the sinks, and a balanced H-tree delivers the clock to four tap points, one per quadrant. Below each tap the tree
 builder builds every net, the gated ones too, each listed by name, and clock gates are cloned per tap region so
 that no gated net spans two taps. Each SRAM clock pin is a sink from the start with its own leaf buffer, because
